@@ -1,0 +1,19 @@
+# Tool commands
+
+# synthesis, layout and equivalence
+SYNTHESIS = gatesyn tools/synth.tcl
+REFERENCE = gatesyn ref
+LAYOUT = laypnr -exit -no_splash -threads $(NUM_CORES)
+EQUIVALENCE = tools/equivalence.sh
+
+# pictures, by the open layout tool from DEF
+VIEWER = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads $(NUM_CORES)
+
+# versions for the README
+tool-versions:
+	@gatesyn --version
+	@laypnr --version
+	@eqcheck --version
+	@openroad -version
+
+.PHONY: tool-versions
