@@ -1,0 +1,50 @@
+# Partition timing, functional mode
+
+# core_clk
+create_clock -name core_clk -period 1000 [get_ports core_clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Derate the bank SRAMs by 10%, because their Liberty has a typical view only
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+
+# Scan enable
+set scan_free [expr {[info exists ::env(SCAN_EN_FREE)] && $::env(SCAN_EN_FREE)}]
+if {!$scan_free} {
+    # Hold scan_en low, as in operation, because the shift mode signs off the scan paths at their own rate.
+    # The layout flow sets SCAN_EN_FREE=1 to leave it free, so that hold repair covers the shift paths too.
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+# Port drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Budgets against the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+
+# Broadcast, readout, reset and straps
+# Let inputs change 40 ps before the mean clock edge.
+# The partition then carries the skew between H-tree leaves at the fast corner.
+set inputs [get_ports {core_rst_n pos_x pos_y bcast_in_* rdo_in_*}]
+set_input_delay {*}$core -max 550 $inputs
+set_input_delay {*}$core -min -40 $inputs
+set outputs [get_ports {bcast_out_* rdo_out_*}]
+set_output_delay {*}$core -max 500 $outputs
+set_output_delay {*}$core -min 0 $outputs
+
+# Scan
+set inputs [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$core -max 700 $inputs
+set_input_delay {*}$core -min -40 $inputs
+set outputs [get_ports {scan_out[*]}]
+set_output_delay {*}$core -max 700 $outputs
+set_output_delay {*}$core -min 0 $outputs

@@ -1,0 +1,67 @@
+# Spreader timing, functional mode
+
+# Clocks
+# axi_clk rises with every other core_clk edge, so crossings between them are timed as single-cycle paths.
+create_clock -name core_clk -period 1000 [get_ports core_clk]
+create_clock -name axi_clk -period 2000 [get_ports axi_clk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Derate the table SRAM and FIFO register files by 10%, because their Liberty has a typical view only
+set macros [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64}]
+set_timing_derate -early 0.90 -cell_delay $macros
+set_timing_derate -late 1.10 -cell_delay $macros
+
+# Scan enable
+set scan_free [expr {[info exists ::env(SCAN_EN_FREE)] && $::env(SCAN_EN_FREE)}]
+if {!$scan_free} {
+    # Hold scan_en low, as in operation, because the shift mode signs off the scan paths at their own rate.
+    # The layout flow sets SCAN_EN_FREE=1 to leave it free, so that hold repair covers the shift paths too.
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+# Port drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Budgets against the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set axi [at_mean_arrival axi_clk]
+
+# West port and core reset
+set inputs [get_ports {atom_valid atom_data[*] core_rst_n}]
+set_input_delay {*}$core -max 450 $inputs
+set_input_delay {*}$core -min 0 $inputs
+set_output_delay {*}$core -max 450 [get_ports atom_ready]
+set_output_delay {*}$core -min 0 [get_ports atom_ready]
+
+# East port
+set_input_delay {*}$core -max 400 [get_ports grid_ready]
+set_input_delay {*}$core -min 0 [get_ports grid_ready]
+set outputs [get_ports {grid_valid grid_data[*] grid_spread_done}]
+set_output_delay {*}$core -max 400 $outputs
+set_output_delay {*}$core -min 0 $outputs
+
+# AXI4-Lite slave and its reset
+set inputs [get_ports {axi_rst_n axi_awvalid axi_awaddr[*] axi_wvalid axi_wdata[*] axi_bready
+                       axi_arvalid axi_araddr[*] axi_rready}]
+set_input_delay {*}$axi -max 1000 $inputs
+set_input_delay {*}$axi -min 0 $inputs
+set outputs [get_ports {axi_awready axi_wready axi_bvalid axi_bresp[*] axi_arready
+                        axi_rvalid axi_rdata[*] axi_rresp[*]}]
+set_output_delay {*}$axi -max 1000 $outputs
+set_output_delay {*}$axi -min 0 $outputs
+
+# Scan
+set inputs [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$core -max 450 $inputs
+set_input_delay {*}$core -min 0 $inputs
+set_output_delay {*}$core -max 450 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
