@@ -1,0 +1,120 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and
+had only the requirements and the plan. Each finding below was shown with a
+failing case. R1 to R10 come from the review of the first plan, and S1 to S4 from
+the review of the plan as corrected. The last column names the testbench run
+(``+test=NAME``) or the flow run that covers the finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 34 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - The banks are not cleared after reset. From an all-ones start every
+       accumulator reads -1 LSB, a random start sets false saturation flags,
+       and a mid-frame core reset leaves partial sums.
+     - serious
+     - When ``core_rst_n`` ends each partition writes zero to all 256 addresses
+       of its banks, one a cycle. ``atom_ready`` is low and busy high until then.
+     - ``reset``
+   * - R2
+     - A toggle request misfires when one domain is reset alone: an AXI reset
+       writes reset data into type 0, and a core reset replays the last request.
+     - serious
+     - Four-phase level handshakes with idle reset values, each side treating the
+       other's reset as idle. No AXI write to the core domain is accepted while
+       the core is in reset.
+     - ``reset_table``, ``reset``
+   * - R3
+     - The frame end rested on a bit that the streamer does not send, so no
+       spread-done came, and an out-of-range last atom lost its marker.
+     - serious
+     - The frame length comes from ``FRAME_ATOMS`` and the last atom is marked in
+       the FIFO word. An out-of-range atom sends an empty packet.
+     - ``range``
+   * - R4
+     - A skid FIFO of 10 beats against a credit loop of 11 to 15 cycles stretches
+       the readout to 2,253 to 3,072 cycles.
+     - serious
+     - The FIFO depth equals the counted loop, read-and-clears skip the lane, and
+       ``readout_cycles`` counts from the first beat to the last at the port.
+     - ``workload`` (``readout_cycles``), ``stall``
+   * - R5
+     - A merge register after the east partition's inputs pairs the odd point of
+       beat t with the even point of beat t - 1.
+     - moderate
+     - ``rdo_out_data`` is driven straight from the readout register and the
+       ``rdo_in_data`` register.
+     - ``random`` (both halves of every beat are checked)
+   * - R6
+     - The ``LANES`` rule could choose 1 lane, which misses the locked 8 cycles an
+       atom and 32 cycles to spread-done.
+     - moderate
+     - The requirements accept 16 and 40 at 1 lane. If the count sets ``LANES`` to
+       1 the goals are locked again, and stand as pending until then.
+     - cell counts at 1 and 2 lanes (``make count``), not yet run
+   * - R7
+     - The spread-done count left out the east hop, a lane too short for the
+       products at SS, and a slow weight generator, for 33 to 35 cycles.
+     - moderate
+     - Weights in at most 4 cycles overlapped with the table, a 5-stage lane, and
+       the hop counted. The count is kept stage by stage in the specification.
+     - ``workload`` (``spread_done_cycles``)
+   * - R8
+     - The accumulator format could be read as 31 or 32 bits, so the model and
+       the RTL could saturate at different points.
+     - moderate
+     - 32-bit two's complement with 25 fraction bits, written Q7.25, with the Q
+       convention stated once.
+     - ``saturation``, ``tests/cases/saturation.case``
+   * - R9
+     - The H-tree ran its horizontal trunk on M7 and its drops on M6, against the
+       kit's routing directions and across the straps.
+     - moderate
+     - Trunk on M6 in the horizontal channel, drops on M7, with strap gaps at the
+       column centers and over the channel.
+     - tap spread of the top's clock tree, not yet run
+   * - R10
+     - The locked cell counts (56,000 and 22,000) read as twice the planned sizes.
+     - moderate, not taken
+     - The lock's count is a ceiling of twice each estimate. The planned sizes stay
+       28,000 and 11,000 and the floorplan check holds utilization to the outline.
+     - floorplan check of the placed partition in CI (``make ci-flow``), not yet run
+   * - S1
+     - ``FRAME_ATOMS`` was sampled at a frame's first atom, before the host had
+       written the next length, and an AXI reset alone left the next frame with
+       length 0, which never ends.
+     - serious
+     - Per-frame arming: each nonzero write arms one frame, ``atom_ready`` stays
+       low at a frame boundary until a length is armed, and both resets clear the
+       arm.
+     - ``range``, ``reset``
+   * - S2
+     - The top's IR analysis has no load for the four partitions. The top's
+       limits give power only for the macros it sees, so the partitions' 32 SRAMs
+       and their cells are left out.
+     - serious
+     - Open. It needs a locked power figure for ``ljpme_partition`` as a macro,
+       which only the specification's owner can add. Listed as pending.
+     - pending
+   * - S3
+     - Atoms issued an odd number of cycles apart make a bank read and write in
+       the same cycle.
+     - serious
+     - Atoms start an even number of cycles apart, each write is timed from its
+       own read, and the readout starts after the last bank write.
+     - ``hazard``
+   * - S4
+     - Spread-done took 33 cycles when the last atom closely followed another.
+     - moderate
+     - An atom is popped only with a reserved broadcast slot, which cuts the
+       free-slot latency to 24 cycles (26 allowed) and the worst gap to 31.
+     - ``workload`` (spread-done sweep over the last gap)

@@ -1,0 +1,731 @@
+==================================
+LJ-PME dispersion grid spreader
+==================================
+
+The spreader takes atom records from the coordinate streamer and spreads each
+atom onto the seven dispersion grids of the chip's 16 x 16 x 16 point cube (halo
+included). One set of fourth-order B-spline weights serves all seven grids, each
+grid with its own coefficient from the atom's type. When a frame is complete the
+spreader streams the grids to the FFT block and clears them as they are read.
+
+The design is built in ASAP7 at 1.0 GHz as one top level, ``ljpme_spreader``,
+holding four identical hardened partitions, ``ljpme_partition``. It is planned at
+about 123,000 placed cells and 35 SRAMs: 11,000 cells and 3 macros at the top, and
+28,000 cells and 8 macros in each partition. The cell counts are estimates until
+synthesis gives them.
+
+The ports and registers are specified in ``interface.rst``, and the hand-off to
+the chip in ``integration.rst``.
+
+
+Levels, clocks and modes
+========================
+
+=================== ================= ==================================================
+Level               Kind              Contents
+=================== ================= ==================================================
+``ljpme_spreader``  top               west strip, east strip, H-tree, partitions
+                                      ``u_part_sw``, ``u_part_nw``, ``u_part_se``,
+                                      ``u_part_ne``
+``ljpme_partition`` hardened block    one x/y parity class, ``LANES`` lanes, four
+                                      z-banks of two SRAMs each
+=================== ================= ==================================================
+
+A partition owns the grid points whose x parity equals its strap ``pos_x`` and
+whose y parity equals ``pos_y``. That is 16 of the 64 stencil points of every
+atom, and 1,024 of the cube's 4,096 points.
+
+============ =========== =========== ==============
+Instance     ``pos_x``   ``pos_y``   Column and row
+============ =========== =========== ==============
+u_part_sw    0           0           west, south
+u_part_nw    0           1           west, north
+u_part_se    1           0           east, south
+u_part_ne    1           1           east, north
+============ =========== =========== ==============
+
+============= ===================== ========= ==========================================
+Clock         Ports                 Period    Use
+============= ===================== ========= ==========================================
+``core_clk``  top and partition     1.0 ns    everything except the AXI4-Lite slave
+``axi_clk``   top only              2.0 ns    AXI4-Lite slave and its registers
+============= ===================== ========= ==========================================
+
+``core_clk`` is the DFI clock of the DDR5-4000 controllers at 1:2. ``axi_clk`` is
+synchronous to it and its rising edges coincide with every other rising edge of
+``core_clk``. No clock is asynchronous, so the crossings between the two domains
+are timed as single-cycle paths and carry no synchronizer.
+
+Two modes are signed off:
+
+* ``func``, with both clocks at their functional periods.
+* ``shift``, scan shift at 100 MHz (10 ns on both clock ports) with ``scan_en`` at 1
+  by case analysis. Every clock gate then passes the clock. Each partition has 8
+  chains and the top has 4, so the top has 36 scan inputs and outputs.
+
+
+Data flow
+=========
+
+Data flows from west to east.
+
+::
+
+                     AXI4-Lite (north)
+                           |
+                    +------------+    +-----------+    +-----------+    +------------+
+   atoms (west) --> | west strip | -> | u_part_nw | -> | u_part_ne | -> | east strip | --> grid (east)
+                    |            |    +-----------+    +-----------+    |            |
+                    |            | -> | u_part_sw | -> | u_part_se | -> |            |
+                    +------------+    +-----------+    +-----------+    +------------+
+
+The west strip turns atoms into broadcast packets, one copy for each partition
+row. The west partitions use each packet and forward it to their east neighbor
+one cycle later. During readout the east partition merges its own point with the
+point forwarded from the west partition, and the east strip sends the beat out.
+
+West strip, in pipeline order:
+
+1. West port and the 128-entry atom FIFO, held in two ``fakeregfile_64x64``
+   macros, with a show-ahead output register. The atom that completes a frame
+   is marked last in bit 63 of its FIFO word.
+2. Coefficient lookup in the ``fakeram_256x128`` table, addressed by the type.
+3. B-spline weight generator, at most 4 cycles, overlapped with the lookup.
+4. Range check. An atom that would spread outside the cube is not spread.
+5. Broadcast scheduler and broadcast register. The scheduler also issues the
+   read-and-clear commands of the readout.
+6. AXI4-Lite slave and registers on ``axi_clk``, at the north end.
+
+Partition, in pipeline order:
+
+1. Broadcast input register, which also drives ``bcast_out_*``.
+2. Point sequencer. Each atom has four points in each z-bank (bank ``z mod 4``).
+3. Lanes, each forming the point weight and seven rounded products, in 5 stages
+   behind clock gates.
+4. Four banks, each two ``fakeram_256x128`` with a read-modify-write datapath
+   (forwarding select, seven saturating adders, sum register).
+5. Readout register and the ``rdo_in`` register, which drive ``rdo_out_data``.
+
+East strip: the skid FIFO, the east port registers and the spread-done register.
+
+The partition pipeline never stalls and its latencies are fixed, so the west
+strip schedules every packet from counts alone.
+
+
+Number formats
+==============
+
+In this specification Qm.n counts the sign bit in m, so a Qm.n value is m + n bits
+wide. This is the convention of "Fixed-Point Multiplier in Verilog: Q-Format
+Multiply with Code", section "Q-format and the binary point". Note that "Phase 2
+— Numerics", section "Q-format, properly explained", counts the sign apart and
+would write the accumulator as Q6.25.
+
+====================== ================================ ===================================
+Quantity               Format                           Notes
+====================== ================================ ===================================
+grid coordinate        unsigned Q4.14, 18 bits          integer part i = u[17:14], fraction F = u[13:0]
+coefficient            signed Q1.11, 12 bits            range [-1, 1)
+weight                 unsigned Q0.16                   at most 43,691 (2/3 of 1.0)
+point weight           unsigned Q0.48                   wx * wy * wz, exact
+product                signed Q1.59, 60 bits            c * pw, exact
+increment              signed, 25 fraction bits         product rounded once, \|r\| < 2^24
+accumulator            signed Q7.25, 32 bits            range [-64, 64), saturating
+====================== ================================ ===================================
+
+The atom record is ``x = [17:0]``, ``y = [35:18]``, ``z = [53:36]``,
+``type = [61:54]``. Bits 63:62 are reserved and ignored.
+
+Weights
+-------
+
+An atom with integer part i and fraction F on an axis touches points i to i + 3
+of that axis, and point i + k gets weight w_k. With the numerators over 6 * 2^42
+
+::
+
+   P0 = (2^14 - F)^3
+   P1 = 3 F^3 - 6 * 2^14 * F^2 + 4 * 2^42
+   P2 = -3 F^3 + 3 * 2^14 * F^2 + 3 * 2^28 * F + 2^42
+   P3 = F^3
+
+the weight is w_k = P_k / (3 * 2^27), rounded to nearest with ties to even. The
+division never meets an exact tie: P0 and P3 are cubes, whose power of two is a
+multiple of 3 and never 26, and P1 and P2 leave 1 when divided by 3. The four
+weights are rounded one by one, so their sum can differ from 1.0 by an LSB (at
+F = 0 they sum to 65,537).
+
+The hardware divides by 3 as a multiply and shift, as "Integer & Fixed-Point
+Math", section "Divide by a Constant Without Dividing", describes. With
+H = P >> 26 (under 2^19), D = (H * 174763) >> 19 equals floor(H / 3) for every
+H < 2^19. Then q = D >> 1, the half bit is D[0], the sticky bit is
+(H mod 3 != 0) or (P[25:0] != 0), and w = q + (half and (sticky or q[0])). The
+model checks this form against the direct division at all 16,384 fractions.
+
+Products and rounding
+---------------------
+
+The point weight pw = wx * wy * wz is exact (48 bits), and so is the product
+p = c * pw (60 bits). Each product is rounded once, to nearest with ties to even,
+to the accumulator's LSB of 2^-25:
+
+::
+
+   q = p >>> 34          (floor)
+   m = p[33:0]           (unsigned remainder)
+   r = q + 1   if m > 2^33, or m == 2^33 and q is odd
+   r = q       otherwise
+
+This is the quantizer of "Rounding and Quantization", section "One signed
+nearest-even quantizer", with the floor quotient and unsigned remainder of its
+note on why the remainder is never negative. Ties go to the even neighbour on both
+sides of zero, as in its section "Worked example: two negative ties". Do not use
+the round-half-up of "Fixed-Point Multiplier in Verilog", section "Rounding vs
+truncation", or the round-half-away-from-zero of "Phase 2 — Numerics", section
+"The requantization pipeline, step by step". Both give other results at ties,
+which the case ``product_ties.case`` shows.
+
+Saturating accumulation
+-----------------------
+
+Each grid value is a 32-bit two's complement accumulator. The sum s = acc + r is
+formed exactly and then clamped:
+
+* s > 2^31 - 1 gives 2^31 - 1, and the grid's saturation event fires.
+* s < -2^31 gives -2^31, and the grid's saturation event fires.
+* Otherwise the result is s.
+
+The clamp is applied to the wide sum before it is narrowed, as "Fixed-Point
+Multiplier in Verilog", section "The single overflow value and saturation",
+requires. Each event sets the grid's sticky flag in ``SAT_FLAGS``, which stays
+set until software clears it.
+
+Saturating addition is not associative. The updates to one point are therefore
+applied in the order in which the atoms were accepted at the west port, and the
+model follows the same order. The case ``saturation.case`` shows a frame whose
+result changes with that order.
+
+Range check
+-----------
+
+An atom whose integer part is above 12 on any axis would touch a point beyond 15,
+so it is not spread. It is counted in ``RANGE_ERRORS``, sets the range flag, and
+still sends an empty packet (op EMPTY), so that a frame whose last atom is out of
+range still ends. An atom with integer part 12 reaches point 15 and is in range.
+
+
+Pipeline and latencies
+======================
+
+Cycle numbers below count ``core_clk`` cycles. An atom is accepted in cycle a when
+``atom_valid`` and ``atom_ready`` are both high at the rising edge that ends
+cycle a.
+
+West strip
+----------
+
+========================================================== ===========================
+Step                                                       Cycle
+========================================================== ===========================
+handshake at the west port                                 a
+record in the show-ahead register by bypass, popped        a + 1
+coefficient lookup and weights, overlapped                 a + 2 to a + 4
+broadcast register drives the west partitions              a + 5
+========================================================== ===========================
+
+This is the timing with a free broadcast slot and an empty FIFO. An atom is
+popped only in a cycle in which its broadcast slot is reserved, so no atom waits
+between the pop and the broadcast register. Pops are ``ATOM_SLOT`` cycles apart
+at least (8 at ``LANES`` = 2, 16 at ``LANES`` = 1).
+
+Partition
+---------
+
+A packet is on a partition's ``bcast_in`` pins in cycle c.
+
+======================================================= ============ ============
+Event                                                   ``LANES`` 2  ``LANES`` 1
+======================================================= ============ ============
+``bcast_out_*`` carries the packet                      c + 1        c + 1
+input register holds the packet                         c + 1        c + 1
+points issue                                            c + 1 to c + 8   c + 1 to c + 16
+last bank read (5 cycles after the last issue)          c + 13       c + 21
+last bank write (3 cycles after its read)               c + 16       c + 24
+``rdo_out_done`` (``PART_DONE_LATENCY``)                c + 17       c + 25
+READ: own point on ``rdo_out_data[447:224]``            c + 4        c + 4
+======================================================= ============ ============
+
+An EMPTY packet issues no points but keeps the same done timing. For a READ
+packet the input register holds it in c + 1, the command register puts the
+address on the SRAM pins in c + 2, the data returns in c + 3, and the readout
+register holds the point in c + 4 (``PART_READ_LATENCY``). Saturation events
+reach ``rdo_out_sat`` a fixed few cycles after the add, and their exact latency
+is free.
+
+The top must keep these packet rules:
+
+* SPREAD and EMPTY packets start at least ``ATOM_SLOT`` cycles apart and an even
+  number of cycles apart.
+* The first READ after the last SPREAD or EMPTY comes at least
+  ``READ_GAP`` = ``PART_DONE_LATENCY`` - 2 cycles later (15 at ``LANES`` = 2).
+* READ packets come in beat order, at most one a cycle, with gaps of any length.
+* The first SPREAD after a READ comes at least one cycle after it.
+* No packet comes while the partition clears its banks after reset.
+
+East strip
+----------
+
+The east partitions' outputs are registered inside the partitions, so the east
+strip takes them without a further input register. A done pulse from either east
+partition loads the ``grid_spread_done`` register, and a beat loads the
+``grid_data`` register or, when the port is stalled, the skid FIFO. Both are one
+cycle from the partition pins to the port.
+
+
+Bank read-modify-write
+======================
+
+Each bank holds 256 points of seven 32-bit values in two ``fakeram_256x128``. The
+low SRAM holds grids 0 to 3 (grid g at bits 32g + 31 : 32g) and the high SRAM
+holds grids 4 to 6, with bits 127:96 written as zero. A point's address is
+``{x >> 1, y >> 1, z >> 2}``, that is x pair in bits 7:5, y pair in bits 4:2 and
+the z group in bits 1:0. Bank b holds the points with z mod 4 = b.
+
+Both SRAMs are single-port, so a bank can read or write in a cycle but not both.
+The schedule is timed from each read, never from a free-running parity:
+
+============ ===================================================================
+Cycle        Step for a point whose lane output is registered in cycle t
+============ ===================================================================
+t            address on both SRAMs' pins, read
+t + 1        read data, forwarding select, seven saturating adds, sum register
+             loaded at the end of the cycle
+t + 2        sum register holds the update (the bank may read another point)
+t + 3        sum register written to the same address
+============ ===================================================================
+
+Forwarding. When a read returns in t + 1, the only update of the same bank that
+can still be unwritten is the one read in t - 2, whose write is in t + 1. If that
+read had the same address, the read data is stale and the sum register, which
+still holds that update, is selected instead. The address compare is registered
+a cycle early, so only the select sits in front of the adders.
+
+Why one-deep forwarding is complete. During spreading, every read of a bank is an
+even number of cycles after the previous read of that bank, and at least 2:
+
+* Within an atom at ``LANES`` = 2 a lane alternates its two banks, so each bank
+  is read every second cycle. At ``LANES`` = 1 each bank is read every fourth.
+* Atoms start an even number of cycles apart and at least ``ATOM_SLOT`` apart,
+  so the first read of a bank by the next atom is 2 cycles after the last read
+  by the previous atom (or later by an even number).
+
+Writes fall at read + 3, an odd offset, so a read never lands on a write of the
+same bank. A read at t + 4 or later finds the update of the read at t already
+written (at t + 3), so only the read 2 cycles earlier needs forwarding. An odd
+spacing would break this: a read 3 cycles after another would meet that read's
+write, and a read 1 cycle after another would let a second update overwrite the
+sum register before the first is written.
+
+Readout after spreading. A read-and-clear is the same read-modify-write with zero
+as the new value, and the read data after the forwarding select is the readout
+value. It skips the lane. With ``READ_GAP`` the first read-and-clear reads its
+bank in c + ``PART_DONE_LATENCY`` (c + 17), after the last spreading write of
+every bank (c + 16). Reads of one bank during readout are at least 4 cycles apart,
+since z runs fastest, so each clear is written before the next read of that bank
+and the next frame's first read of a bank is at least 4 cycles after the last
+clear read. Spreads and clears of one bank never overlap.
+
+This is the timing of lane 0 for one atom at ``LANES`` = 2 (packet on the pins in
+c, next atom in c + 8):
+
+====== ========== ================ ================
+Cycle  Issue      Bank 0           Bank 1
+====== ========== ================ ================
+c + 1  bank 0
+c + 2  bank 1
+c + 6             read 1
+c + 7             sum 1            read 1
+c + 8             read 2           sum 1
+c + 9             write 1, sum 2   read 2
+c + 10            read 3           write 1, sum 2
+c + 11            write 2, sum 3   read 3
+c + 12            read 4           write 2, sum 3
+c + 13            write 3, sum 4   read 4
+c + 14            read 1 (next)    write 3, sum 4
+c + 15            write 4          read 1 (next)
+c + 16                             write 4
+====== ========== ================ ================
+
+The four points of an atom in one bank are taken x outer and y inner:
+(x k0, y k0), (x k0, y k0 + 2), (x k0 + 2, y k0), (x k0 + 2, y k0 + 2), where
+k0 = (pos - i) mod 2 on each axis. Two atoms two points apart in x and y
+(``two_atoms.case``) make the last point of the first atom and the first point of
+the second the same address 2 cycles apart, which exercises the forwarding path.
+
+
+Readout
+=======
+
+After the last atom's packet the scheduler waits ``READ_GAP`` and issues READ
+packets for beats 0 to 2047, each only with a credit from the east strip's skid
+FIFO. Beat t covers x pair ``t[10:8]``, y ``t[7:4]`` and z ``t[3:0]``.
+
+============ ================================ =====================================
+Bits         Contents                         Source
+============ ================================ =====================================
+447:224      odd-x point, x = 2 t[10:8] + 1   east partition of the row y mod 2
+223:0        even-x point, x = 2 t[10:8]      west partition of the row y mod 2
+============ ================================ =====================================
+
+Within each half, grid k is in bits 32k + 31 : 32k as a 32-bit two's complement
+value. A partition acts on READ beat t only if y mod 2 equals its ``pos_y``.
+
+The merge. The east partition gets every packet one cycle after the west
+partition, and the west partition's point reaches the east ``rdo_in`` register one
+cycle after the west readout register. ``rdo_out_data`` is driven straight from
+the readout register (bits 447:224) and the ``rdo_in_data`` register
+(bits 223:0), with no register after them, so the two points of a beat meet in
+the same cycle.
+
+Skid FIFO depth. The readout runs at one beat a cycle as long as ``grid_ready``
+is high, which needs a credit for every beat in flight around the loop from the
+scheduler to the port and back. The loop is counted stage by stage:
+
+=============================================================== ==========
+Step                                                            Cycle
+=============================================================== ==========
+scheduler issues a READ and spends a credit                     s
+broadcast register drives the west partitions                   s + 1
+east partition gets the packet                                  s + 2
+east ``rdo_out_data`` holds the beat (``PART_READ_LATENCY``)    s + 6
+beat loaded into the ``grid_data`` register or the skid FIFO    end of s + 6
+credit register in the east strip                               s + 7
+credit counter in the west strip updated, credit usable         s + 8
+=============================================================== ==========
+
+The loop is 8 cycles, so 8 credits let the scheduler issue one READ a cycle, and
+the skid FIFO holds 8 beats (3,584 flops). A credit returns when a beat enters the
+``grid_data`` register, from the skid FIFO or past it when the FIFO is empty.
+The plan counted 12 to 16 stages. The east strip now takes the east partitions'
+registered outputs straight into the output register, and the credit crosses the
+die from one register to the counter, which shortens the loop to 8.
+
+With that depth the readout of 2,048 beats takes 2,048 cycles from the first
+beat's handshake at the east port to the last one, with ``grid_ready`` high. When
+``grid_ready`` is low the FIFO stops the beats in flight, and no beat is lost or
+repeated. Spreading and readout alternate. Atoms of the next frame wait in the
+atom FIFO until the last READ packet has been issued.
+
+
+Frames
+======
+
+A frame is as long as the host says in ``FRAME_ATOMS``. The record itself carries
+no frame marker.
+
+* Each nonzero write of ``FRAME_ATOMS`` arms one frame with that length. A later
+  write before that frame's first atom replaces the length, and a write of 0
+  disarms.
+* At a frame boundary ``atom_ready`` stays low until a length is armed.
+* The frame's first accepted atom consumes the arm and loads the atom count. The
+  atom that completes the count is marked last in the FIFO word.
+* Both ``axi_rst_n`` and ``core_rst_n`` clear the arm.
+
+You must therefore write ``FRAME_ATOMS`` once before every frame. You may write it
+as soon as the previous frame's first atom has consumed the previous arm (the
+armed bit of ``STATUS`` reads 0), while that frame is still spreading or being
+read out, and it takes effect at the next frame boundary.
+
+``grid_spread_done`` pulses once for each frame, when the done pulses of the east
+partitions arrive, which is after every update of the frame has been written.
+The readout follows it.
+
+
+Resets
+======
+
+Both resets are synchronous and active low. ASAP7 has no scan flop with an
+asynchronous reset, so no register uses one. Each reset is registered once on
+entry and fanned out by a pipelined tree. The partitions get ``core_rst_n``
+through their own port and register it again.
+
+=============== ============= ==================================================================
+Reset           Minimum       Tree
+=============== ============= ==================================================================
+``core_rst_n``  8 cycles of   entry register, west and east branch registers, block registers,
+                ``core_clk``  and in each partition its own entry register: 4 stages
+``axi_rst_n``   4 cycles of   entry register and the slave's register: 2 stages
+                ``axi_clk``
+=============== ============= ==================================================================
+
+Each minimum is the depth of the reset's own tree plus two ``axi_clk`` cycles (4
+``core_clk`` cycles), so that the other domain sees the reset at two of its own
+edges and drops any handshake in flight. Apply each reset at least this long,
+alone or together, in any order.
+
+What ``core_rst_n`` does alone:
+
+* ``atom_ready`` is low after the second rising edge of ``core_clk`` at which
+  ``core_rst_n`` is low, and ``grid_valid``, ``axi_awready`` and ``axi_wready``
+  after the fourth. They stay low until the bank clear has ended. Records
+  accepted before that are lost with the frame.
+* The atom FIFO, the frame in progress, its grid and the skid FIFO are lost,
+  the arm is cleared, and ``ATOM_COUNT``, ``FIFO_LEVEL``, ``SAT_FLAGS`` and
+  ``RANGE_ERRORS`` return to 0.
+* The AXI slave goes on. Reads are served, ``FRAME_ATOMS``, ``TABLE_INDEX`` and
+  ``TABLE_DATA`` keep their values, and a write whose request was pending in the
+  core is answered OKAY without effect.
+* After ``core_rst_n`` is released the tree takes 4 cycles and the partitions
+  clear their banks for 256, so the ports stay closed until the 260th rising edge
+  at which ``core_rst_n`` is high. ``axi_awready`` and ``axi_wready`` rise at the
+  next ``axi_clk`` edge, and ``atom_ready`` once ``FRAME_ATOMS`` has armed a
+  frame.
+
+What ``axi_rst_n`` does alone:
+
+* The slave drops its outstanding transfers, and its ready and valid outputs are
+  low after the third ``axi_clk`` edge at which ``axi_rst_n`` is low.
+* ``FRAME_ATOMS``, ``TABLE_INDEX`` and ``TABLE_DATA`` return to 0 and the arm is
+  cleared. The core treats the AXI side as idle.
+* The frame in progress spreads and is read out to its end, and the next frame
+  waits at its boundary until ``FRAME_ATOMS`` is written again.
+* The slave's ready outputs rise after the third ``axi_clk`` edge at which
+  ``axi_rst_n`` is high. A request raised earlier waits for them.
+
+Bank clear. When ``core_rst_n`` ends, every partition writes zero to all 256
+addresses of its four banks, one address a cycle, and ignores broadcast packets
+meanwhile (the top sends none). The banks therefore start clear after any reset,
+from a random power-up state and after scan shift. ``atom_ready`` stays low and
+the busy bit stays high until the clear has ended.
+
+The coefficient table is an SRAM and neither reset changes it. A table write that
+a reset interrupts is done in full or not at all.
+
+Requests from the AXI side to the core domain (arm, table write and read,
+``SAT_FLAGS`` clear, ``RANGE_ERRORS`` clear) are four-phase level handshakes: the
+request is held until it is acknowledged and its reset value means idle. Each side
+treats the other side's reset as idle. A toggle would be wrong here, because a
+reset of one side alone would make it look like a new request.
+
+
+Floorplan
+=========
+
+Partition outline
+-----------------
+
+The partition outline is set by the 53% starting utilization, counted as
+standard cells and macros over the core, and by the 1.3:1 aspect.
+
+========================================== ==================== ===========
+Item                                       Figure               Status
+========================================== ==================== ===========
+eight ``fakeram_256x128``, 16.72 x 84.0 um 11,236 um²           exact
+28,000 cells at about 0.15 um² each        4,200 um²            estimate
+cells and macros                           15,436 um²
+core at 53%                                29,125 um²
+core at 1.3:1                              194.6 x 149.7 um
+core, rounded                              195 x 150 um
+outline, with a 1.08 um core margin        197.2 x 152.2 um
+========================================== ==================== ===========
+
+The mean cell area of 0.15 um² assumes a mix of scan flops (0.36 um²), full adders
+(0.20 um²) and small gates (0.04 to 0.13 um²), and stays an estimate until
+synthesis counts the cells and the first placement measures the utilization. If
+the count moves, the floorplan script, which sizes the core from the synthesized
+cell and macro area, keeps the same 53% and 1.3:1.
+
+The eight SRAMs stand in one row along the north edge. Every pin of
+``fakeram_256x128`` is on its west edge on M4, so the two SRAMs of a bank face
+each other, the west one mirrored about its vertical axis, across a channel that
+holds the bank's read-modify-write logic. Each bank takes a quarter of the row:
+
+========================================= ==============
+Item                                      Width
+========================================= ==============
+quarter of the 195 um core                48.75 um
+two macros x 16.72 um                     33.44 um
+bank channel                              15.31 um
+========================================= ==============
+
+Rows shorter than 14 um beside a macro get no tap cells in this kit's flow, so
+check that the channel rows, less the macro halos, are tapped. The macro row is
+84 um high and leaves a band of 66 um below it for the lanes, the sequencer and
+the port registers.
+
+The broadcast and readout inputs enter on the west edge and the outputs leave on
+the east edge, in the band below the macros. The clock pin is on M5 at the
+center of the outline, over the macro row (M5 is free over the macros, whose
+obstructions end at M4). Routing and the power grid use M1 to M5, with the supply
+pins on M5. The partitions are placed unmirrored.
+
+Die
+---
+
+The die is a rectangle with the west strip, the 2 x 2 partitions and the east
+strip side by side, separated by plain channels of 12 um.
+
+========================================== =========== ==========
+Item                                       Width       Height
+========================================== =========== ==========
+west strip                                 30
+partitions                                 2 x 197.2   2 x 152.2
+channels                                   3 x 12      1 x 12
+east strip                                 20
+edge margins                                           2 x 1.8
+die                                        480.4 um    320.0 um
+========================================== =========== ==========
+
+The die is fixed once synthesis has counted the cells. The west strip holds the
+table SRAM upright, the two FIFO register files (8.36 x 28.0 um each), the weight
+generator, the scheduler and the AXI slave at its north end. The east strip holds
+the skid FIFO, whose 3,584 flops are most of its cells, and the east port. Channels hold only
+routing, repeaters for the few east-to-west control nets and the H-tree buffers.
+
+Pins: west ports on the west edge, east ports on the east edge, AXI4-Lite and
+``core_clk`` on the north edge, scan on the south edge.
+
+Clock tree. The H-tree root buffer stands at the crossing of the channels,
+about (245, 160) in die coordinates. The trunk runs on M6 (horizontal in this
+kit) along the horizontal channel to a buffer under the center of each column,
+about 105 um each way, and the drops run on M7 (vertical) up and down about 82 um
+to the four partition clock pins on M5. Every tap is the same 187 um of wire from
+the root, so the tap arrival spread stays within 15 ps. The strips' own tree branches from
+the root feed and is balanced to the partitions' mean flop arrival, and the
+``axi_clk`` tree is balanced to the west strip's ``core_clk`` flops.
+
+Power. M8 and M9 carry power from a regular bump array, and M6 and M7 bring it
+down to the partitions' M5 pins. The straps leave gaps at the column centers and
+over the horizontal channel, so that the H-tree keeps its own tracks and equal
+lengths.
+
+
+Budgets
+=======
+
+Spread-done latency
+-------------------
+
+The figure is the cycle in which ``grid_spread_done`` is high minus the cycle in
+which the last atom was accepted, with the atom FIFO empty at that acceptance.
+The specification's limit is 32 cycles at ``LANES`` = 2.
+
+============================================================= ========== ==========
+Step                                                          Free slot  Worst gap
+============================================================= ========== ==========
+last atom accepted at the west port                           a          a
+previous atom popped                                          before a   a
+last atom in the show-ahead register                          a + 1      a + 4
+last atom popped (its slot is free 8 cycles after the
+previous pop)                                                 a + 1      a + 8
+broadcast register drives the west partitions (c)             a + 5      a + 12
+west partition done, c + 17                                   a + 22     a + 29
+east partition done, one hop later                            a + 23     a + 30
+``grid_spread_done`` register                                 a + 24     a + 31
+============================================================= ========== ==========
+
+With a free slot the figure is 24 cycles. The worst case is a previous atom popped
+in the very cycle in which the last one is accepted: the show-ahead register is
+then busy, the last atom goes through the FIFO SRAM (4 cycles), and its slot
+comes 8 cycles after the previous pop, for 31 cycles. A previous pop one cycle
+earlier gives 30. Both stay within 32.
+
+At ``LANES`` = 1 the same steps give 32 cycles with a free slot and 47 in the worst
+case (the slot comes 16 cycles after the previous pop and the partition's done
+latency is 25), above the 40 cycles that the requirements accept at one lane.
+
+Critical path of the bank add
+-----------------------------
+
+The banks are fully booked, so the add cannot take a second cycle. The path runs
+from the SRAM clock through the read data, the forwarding select and a 32-bit
+saturating add into the sum register, under the 25% SLVT cap.
+
+=============================================== ============ ==========
+Item                                            ps           Status
+=============================================== ============ ==========
+clock period                                    1000
+setup uncertainty                               -30          limit
+SRAM clock to read data, typical view           218          Liberty
+10% derate of the typical view at SS            22           estimate
+wire from the macro pins into the channel       40           budget
+forwarding select (one AO22 level)              30           budget
+32-bit prefix adder                             250          budget
+overflow detect and clamp select                80           budget
+OCV, 5% of the cell delays above                30           budget
+flop setup                                      30           budget
+sum of the path                                 700
+margin                                          270
+=============================================== ============ ==========
+
+The SRAM's timing model is typical only, so every figure that rests on it is an
+estimate, and the derate stands in for the missing slow corner. The lanes'
+multipliers (16 x 16, 32 x 16 and seven 12 x 48 with rounding) are spread over
+the lane's 5 stages to fit the same period.
+
+Hold at the partition boundaries
+--------------------------------
+
+The broadcast, the readout and the AXI crossings run between different branches of
+the clock tree, and at the fast corner OCV on the unshared branches works against
+hold on these short paths. Every partition port is registered, so a boundary path
+is a flop, a wire and a flop. The receiving side carries the skew: partition
+inputs have a minimum delay of -40 ps and outputs 0. With the 8 ps hold
+uncertainty of the driving side, the two checks cover a receiving mean clock up
+to 48 ps later than the driving one.
+
+================================================ ======= ===========
+Item, fast corner                                ps      Status
+================================================ ======= ===========
+H-tree tap spread                                15      limit
+OCV, 10% of about 150 ps of unshared tree        15      estimate
+flat timing against the partition alone          6       estimate
+expected skew between mean clock arrivals        36
+allowed by the budgets, 8 + 40                   48
+margin                                           12
+================================================ ======= ===========
+
+Each of the 537 partition input bits needs about 50 ps of hold delay, which the
+port buffer and its wire provide in part. The strips' tree is balanced to the
+partitions' mean flop arrival, so the same bound covers the strip-to-partition
+paths. The SRAM inputs need 50 ps of hold at every corner as well. Hold buffers
+must stay under 10% of the standard-cell area at each level. The insertion delay
+at the fast corner is an estimate until the clock tree has been built, and flat
+timing with parasitics must show the partitions' mean arrivals within 48 ps at
+the fast corner and 70 ps at the slow one.
+
+Setup across the same boundaries is shared as 550 ps of input delay and 500 ps of
+output delay at the partition ports, which leaves the partition 420 ps from an
+input pin to its register and 470 ps from a register to an output pin, and 80 ps
+for the channel and the skew at the slow corner (57 ps estimated).
+
+Static IR drop
+--------------
+
+The 2.5% limit per rail is shared between the levels, since their drops add:
+1.5% for the top and 1.0% for the partition. The
+analysis takes 4 mW for each ``fakeram_256x128`` and 1.5 mW for each
+``fakeregfile_64x64`` at full activity (estimates), and the cells' power from the
+activity of the sustained workload.
+
+At the top, each partition is a load of its eight SRAMs (32 mW) and its cells.
+The top's limits give power only for the macros that the top sees, so the
+partitions' load is not yet in the top's analysis. It needs a locked figure for
+the partition as a macro, which stands as pending (see ``design_review.rst``).
+
+
+Verification
+============
+
+The reference model in ``model/`` is bit-exact to this specification. Given the
+coefficient table and the atom records of each frame, it gives the seven grids,
+the saturation flags, the range-error count and the 2,048 beats in port order.
+The cases in ``tests/cases/`` are worked by hand and typed in, and
+``python3 model/check_cases.py`` runs them all against the model. The model can
+also run a case and write the table, the records and the expected beats as hex
+files for a simulation (``python3 model/ljpme_model.py run CASE --dump DIR``).
+
+The top-level testbench is written from this specification and checks every beat
+against its own scoreboard. Its ``workload`` run prints the three figures that
+the specification limits: ``cycles_per_atom`` (at most 8), ``spread_done_cycles``
+(at most 32) and ``readout_cycles`` (at most 2,048).
