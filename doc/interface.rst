@@ -69,9 +69,9 @@ Port                 Dir  Width Description
 ==================== ==== ===== ===========================================================
 
 A beat is taken at a rising edge at which ``grid_valid`` and ``grid_ready`` are both
-high. Once ``grid_valid`` is high it stays high, with ``grid_data`` unchanged, until
-the beat is taken or a core reset drops it. ``grid_spread_done`` does not wait for ``grid_ready`` and comes
-before the frame's first beat.
+high. Once ``grid_valid`` is high it stays high, with ``grid_data`` unchanged,
+until the beat is taken or a core reset drops it. ``grid_spread_done`` does not
+wait for ``grid_ready`` and comes before the frame's first beat.
 
 A frame sends exactly 2,048 beats, t = 0 to 2047, in this order and format:
 
@@ -149,7 +149,8 @@ Address      Name             Access  Reset Fields
 ============ ================ ======= ===== ==============================================
 
 Reset: A means that ``axi_rst_n`` clears the register to 0, C that ``core_rst_n``
-does. Coefficients are 12-bit two's complement (Q1.11).
+does. ``STATUS`` reads 0x11 while the core is in reset or clears its banks, and 0
+after that. Coefficients are 12-bit two's complement (Q1.11).
 
 ``STATUS`` fields:
 
@@ -199,13 +200,11 @@ resource.
        the new entry. To change the table for a frame, wait for that response
        before you write the frame's ``FRAME_ATOMS``.
    * - An AXI read and write of one register.
-     - The read returns the register as it stands in the cycle after the read
-       address handshake. For ``FRAME_ATOMS``, ``TABLE_INDEX`` and ``TABLE_DATA``,
-       a read whose address handshake is in the same cycle as the later of the
-       write's address and data handshakes returns the old value, and a read one
-       cycle later or more returns the new one. For the core-domain registers a
-       read started after the write's B response sees the write's effect, and
-       before that the order is free.
+     - A read returns the register as it stands in the cycle after its address
+       handshake. A read whose address handshake is no later than the later of
+       the write's address and data handshakes returns the old value. A read
+       whose address handshake is at or after the edge that raises the write's
+       B response returns the new value. Between the two the order is free.
    * - A ``SAT_FLAGS`` clear against a new saturation event of the same grid.
      - The flag stays set. Flags of other grids clear as written.
    * - A ``RANGE_ERRORS`` clear against a new out-of-range atom.
@@ -214,10 +213,11 @@ resource.
      - A write that reaches the core in the same cycle as the first atom arms
        the following frame, and the atom takes the length armed before it.
    * - ``core_rst_n`` against an atom, a beat or an AXI write.
-     - No transfer is accepted while the core is in reset or clears its banks:
-       ``atom_ready``, ``grid_valid``, ``axi_awready`` and ``axi_wready`` are
-       low. Records in the FIFO, the grid in flight and the frame are lost, and
-       the banks are cleared. A write already taken but not yet acted on is
+     - ``atom_ready``, ``grid_valid``, ``axi_awready`` and ``axi_wready`` fall
+       within 4 cycles of the reset's start and stay low until the bank clear
+       has ended. Records in the FIFO,
+       including any accepted in those 4 cycles, the grid in flight and the
+       frame are lost, and the banks are cleared. A write already taken but not yet acted on is
        answered OKAY without effect in the core. A table write is done in full
        or not at all. Reads are served throughout.
    * - ``axi_rst_n`` against an AXI transfer or a frame.
@@ -234,8 +234,10 @@ Reset lengths and the first accesses after each reset are given in
 Partition ports
 ===============
 
-Every partition input is registered on entry and every output is driven from a
-register, so no path crosses a partition combinationally.
+Every partition input except the two straps is registered on entry, and every
+output is driven from a register, so no path crosses a partition
+combinationally. The straps are constants at the top and feed the point address
+logic directly.
 
 ======================== ==== ===== ==========================================================
 Port                     Dir  Width Description
