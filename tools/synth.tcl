@@ -28,6 +28,9 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# keep every module apart: lanes then share no logic, and the layout finds each module's cells by name
+set_keep_hierarchy -all
+
 # name the sources
 foreach box [env_list BLACKBOXES] {
   read_rtl -blackbox $box
@@ -45,7 +48,7 @@ puts "synthesis: [llength $gates] clock gates kept"
 read_sdc -read_dir $::env(SDC_READ_DIR) $::env(SDC_FILE)
 
 synthesize -stages $out_dir/stages
-write_netlist $out_dir/$top.v
+write_netlist -flat -paths $out_dir/$top.v
 
 # report area, cells and the threshold mix
 report_results > $out_dir/results.rpt
