@@ -1,0 +1,142 @@
+# Grid spreader implementation
+
+NUM_CORES ?= 4
+BUILD ?= build
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+include tools/tools.mk
+
+PART = ljpme_partition
+TOP = ljpme_spreader
+SYN_DIR = $(BUILD)/syn
+PART_DIR = $(BUILD)/$(PART)
+TOP_DIR = $(BUILD)/$(TOP)
+
+# kit views: slow corner, three thresholds, standard cells ahead of macros
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+VT_NAMES = RVT LVT SLVT
+SS_LIBS = $(foreach vt,$(VT_NAMES), \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+SRAM_LIB = $(LIB_DIR)/fakeram_256x128.lib
+REGFILE_LIB = $(LIB_DIR)/fakeregfile_64x64.lib
+TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+SC_LEF = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SRAM_LEF = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+REGFILE_LEF = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+
+# Synthesis prices SLVT above its share of area, to keep it under a quarter of the cells.
+SLVT_PRICE = 0.08
+
+# Flops without a scan twin, asynchronous ones and the kit's smallest sizes stay out.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQN* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+
+export PLATFORM_DIR TECH_LEF SC_LEF DONT_USE_CELLS NUM_CORES
+
+# sources and constraints
+PKG = rtl/ljpme_pkg.sv
+PART_RTL ?= $(PKG) rtl/lib/clock_gate.sv rtl/lib/sram_256x128.sv $(sort $(wildcard rtl/partition/*.sv))
+TOP_RTL ?= $(PKG) $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/top/*.sv)) rtl/partition/ljpme_partition.sv
+PART_SDC ?= constraints/ljpme_partition.func.sdc
+TOP_SDC ?= constraints/ljpme_spreader.func.sdc
+SDC_READ_DIR = /opt/signoff
+
+PART_NETLIST = $(SYN_DIR)/$(PART)/$(PART).v
+TOP_NETLIST = $(SYN_DIR)/$(TOP)/$(TOP).v
+
+# Rewrite a stamp only when the content of its inputs or its settings changes, so that make follows content, not dates.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ printf '%s\n' '$(strip $(2))'; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "changed: $@"; fi
+endef
+
+FLOW_COMMON = $(sort $(wildcard flow/common/*.tcl))
+
+# partition synthesis
+PART_SYN_ENV = DESIGN_NAME=$(PART) SCAN_EN_FREE=1 SLVT_PRICE=$(SLVT_PRICE) SYNTH_DIR=$(SYN_DIR)/$(PART) RTL_FILES='$(PART_RTL)' BLACKBOXES= \
+  SDC_FILE=$(PART_SDC) SDC_READ_DIR=$(SDC_READ_DIR) LIB_FILES='$(SS_LIBS) $(SRAM_LIB)' \
+  ADDITIONAL_LEFS='$(SRAM_LEF)'
+
+$(SYN_DIR)/$(PART)/inputs.sha: FORCE
+	$(call stamp,$(PART_RTL) $(PART_SDC) tools/synth.tcl,$(PART_SYN_ENV) $(DONT_USE_CELLS))
+
+$(PART_NETLIST): $(SYN_DIR)/$(PART)/inputs.sha
+	@echo "synthesis: $(PART)"
+	@$(PART_SYN_ENV) $(SYNTHESIS) > $(SYN_DIR)/$(PART)/synth.log 2>&1 || { tail -20 $(SYN_DIR)/$(PART)/synth.log; exit 1; }
+	@cat $(SYN_DIR)/$(PART)/vt.rpt
+
+synth-partition: $(PART_NETLIST)
+
+# partition layout
+PART_ENV = DESIGN_NAME=$(PART) SCAN_EN_FREE=1 NETLIST=$(PART_NETLIST) SDC_FILE=$(PART_SDC) \
+  LIB_FILES='$(SS_LIBS) $(SRAM_LIB)' ADDITIONAL_LEFS='$(SRAM_LEF)' \
+  RESULTS_DIR=$(PART_DIR) REPORTS_DIR=$(PART_DIR)/reports
+
+define layout_stage
+$(1)/$(3).sha: $(4) FORCE
+	$$(call stamp,$(4) $$(FLOW_COMMON) flow/$(2)/setup.tcl flow/$(2)/$(5).tcl,$$($(6)))
+
+$(1)/$(3).odb: $(1)/$(3).sha
+	@echo "layout: $(2) $(3)"
+	@mkdir -p $(1)/logs $(1)/reports
+	@$$($(6)) $$(LAYOUT) -log $(1)/logs/$(3).log flow/$(2)/$(5).tcl > /dev/null || { tail -30 $(1)/logs/$(3).log; exit 1; }
+	@grep -h "^$(2) $(3)" $(1)/logs/$(3).log || true
+endef
+
+$(eval $(call layout_stage,$(PART_DIR),$(PART),1_floorplan,$(PART_NETLIST) $(PART_SDC),floorplan,PART_ENV))
+$(eval $(call layout_stage,$(PART_DIR),$(PART),2_power,$(PART_DIR)/1_floorplan.odb,power,PART_ENV))
+$(eval $(call layout_stage,$(PART_DIR),$(PART),3_place,$(PART_DIR)/2_power.odb $(PART_SDC),place,PART_ENV))
+
+floorplan-partition: $(PART_DIR)/1_floorplan.odb
+power-partition: $(PART_DIR)/2_power.odb
+place-partition: $(PART_DIR)/3_place.odb
+
+# pictures from DEF
+$(PART_DIR)/$(PART)_placed.png: $(PART_DIR)/3_place.odb flow/common/picture.tcl
+	DEF_FILE=$(PART_DIR)/3_place.def IMAGE_FILE=$@ ADDITIONAL_LEFS='$(SRAM_LEF)' $(VIEWER) flow/common/picture.tcl > $(PART_DIR)/logs/picture.log
+
+picture-partition: $(PART_DIR)/$(PART)_placed.png
+
+# flow in continuous integration: the partition through placement, with its checks
+ci-flow: place-partition
+	@cat $(PART_DIR)/reports/3_place.summary.rpt
+
+# equivalence of the placed partition netlist with the RTL
+eq-partition: place-partition
+	@echo "equivalence: $(PART)"
+	@REFERENCE='$(REFERENCE)' $(EQUIVALENCE) $(PART) $(PART_DIR)/3_place.v $(SYN_DIR)/$(PART)/stages \
+	  $(BUILD)/eq_$(PART) '$(PART_RTL)' '$(SS_LIBS) $(SRAM_LIB)'
+
+# cell counts at one and two lanes, from edited copies of the package
+COUNT_DIR = $(BUILD)/count
+count:
+	@for lanes in 2 1; do \
+	  mkdir -p $(COUNT_DIR)/lanes$$lanes; \
+	  sed -E "s/(localparam int LANES = )[0-9]+;/\1$$lanes;/" $(PKG) > $(COUNT_DIR)/lanes$$lanes/ljpme_pkg.sv; \
+	  grep -q "LANES = $$lanes;" $(COUNT_DIR)/lanes$$lanes/ljpme_pkg.sv || { echo "count: package edit failed"; exit 1; }; \
+	  $(MAKE) --no-print-directory synth-partition SYN_DIR=$(COUNT_DIR)/lanes$$lanes \
+	    PART_RTL="$(COUNT_DIR)/lanes$$lanes/ljpme_pkg.sv $(filter-out $(PKG),$(PART_RTL))" || exit 1; \
+	done
+	@printf "%-8s %14s %10s %10s\n" lanes standard_cells flops slvt_pct
+	@for lanes in 2 1; do \
+	  report=$(COUNT_DIR)/lanes$$lanes/$(PART)/vt.rpt; \
+	  printf "%-8s %14s %10s %10s\n" $$lanes $$(awk '/^standard_cells/{print $$2}' $$report) \
+	    $$(awk '/^flops/{print $$2}' $$report) $$(awk '/^slvt_share_pct/{print $$2}' $$report); \
+	done
+
+clean-partition:
+	rm -rf $(PART_DIR) $(SYN_DIR)/$(PART)
+
+FORCE:
+
+.PHONY: FORCE synth-partition floorplan-partition power-partition place-partition picture-partition \
+  ci-flow eq-partition count clean-partition
+
+# print a variable, as in make print-PART_ENV
+print-%:
+	@echo '$($*)'

@@ -1,0 +1,42 @@
+# Partition settings
+
+source flow/common/libraries.tcl
+source flow/common/reports.tcl
+source flow/common/pins.tcl
+source flow/common/scan.tcl
+source flow/common/checks.tcl
+
+set_thread_count $::env(NUM_CORES)
+read_libraries
+
+# outline
+set core_utilization 0.53
+set core_aspect 1.3
+set core_margin 1.08
+
+# memories
+set sram_master fakeram_256x128
+set sram_halo_x 2.0
+set sram_halo_y 2.0
+
+# routing and pins
+set signal_layers M2-M5
+set routing_adjustment 0.25
+set edge_pin_layer M4
+set south_pin_layer M5
+set clock_pin_layer M5
+set clock_port core_clk
+
+# power
+set strap_layer M5
+set strap_width 0.12
+set strap_pitch 4.32
+set strap_offset 1.08
+
+# scan
+set scan_chains 8
+set scan_enable scan_en
+set scan_ports {scan_en scan_in*}
+
+# placement
+set place_density 0.62

@@ -1,0 +1,8 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,standard_cell_area_um2,utilization_pct,note
+p01,ljpme_partition,place,-64.2,-9875.6,-44.9,,,,55.3,flat synthesis; no timing repair at placement
+p02,ljpme_partition,place,-10.3,-26.8,-44.4,3154,,5018.1,55.5,repair_timing added after repair_design
+p03,ljpme_partition,place,-75.5,-17168.0,-45.2,4981,,5034.6,55.5,placement density 0.45 against 0.62
+p04,ljpme_partition,place,-197.8,-172083.3,-25.2,127919,,,55.7,lane regions over the band below the SRAMs; rejected
+p05,ljpme_partition,place,-11.2,-21.9,-43.4,1322,,4863.1,55.4,modules grouped across borders; no regions
+p06,ljpme_partition,place,-109.3,-1653.2,-45.3,47264,,4879.4,55.4,lane regions below a 20 um strip; rejected
+p07,ljpme_partition,place,-20.4,-3254.6,-44.0,553,,4897.3,54.8,modules kept apart in synthesis; -18.8 ps without scan_en paths
