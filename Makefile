@@ -72,6 +72,21 @@ $(PART_NETLIST): $(SYN_DIR)/$(PART)/inputs.sha
 
 synth-partition: $(PART_NETLIST)
 
+# top synthesis, with the partition as a black box
+TOP_SYN_ENV = DESIGN_NAME=$(TOP) SCAN_EN_FREE=1 SLVT_PRICE=$(SLVT_PRICE) SYNTH_DIR=$(SYN_DIR)/$(TOP) RTL_FILES='$(TOP_RTL)' \
+  BLACKBOXES=$(PART) SDC_FILE=$(TOP_SDC) SDC_READ_DIR=$(SDC_READ_DIR) LIB_FILES='$(SS_LIBS) $(SRAM_LIB) $(REGFILE_LIB)' \
+  ADDITIONAL_LEFS='$(SRAM_LEF) $(REGFILE_LEF)'
+
+$(SYN_DIR)/$(TOP)/inputs.sha: FORCE
+	$(call stamp,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl,$(TOP_SYN_ENV) $(DONT_USE_CELLS))
+
+$(TOP_NETLIST): $(SYN_DIR)/$(TOP)/inputs.sha
+	@echo "synthesis: $(TOP)"
+	@$(TOP_SYN_ENV) $(SYNTHESIS) > $(SYN_DIR)/$(TOP)/synth.log 2>&1 || { tail -20 $(SYN_DIR)/$(TOP)/synth.log; exit 1; }
+	@cat $(SYN_DIR)/$(TOP)/vt.rpt
+
+synth-top: $(TOP_NETLIST)
+
 # partition layout
 PART_ENV = DESIGN_NAME=$(PART) SCAN_EN_FREE=1 NETLIST=$(PART_NETLIST) SDC_FILE=$(PART_SDC) \
   LIB_FILES='$(SS_LIBS) $(SRAM_LIB)' ADDITIONAL_LEFS='$(SRAM_LEF)' \
@@ -96,11 +111,48 @@ floorplan-partition: $(PART_DIR)/1_floorplan.odb
 power-partition: $(PART_DIR)/2_power.odb
 place-partition: $(PART_DIR)/3_place.odb
 
+# partition views from the placed partition, one corner a session
+# The model's SDC leaves out the driving cells, which the model would otherwise count into every arc.
+PART_LEF = $(PART_DIR)/$(PART).lef
+PART_LIB_SS = $(PART_DIR)/$(PART)_ss.lib
+
+$(PART_DIR)/abstract.sdc: $(PART_SDC)
+	@mkdir -p $(dir $@)
+	@grep -v "set_driving_cell" $< > $@
+
+$(PART_LIB_SS): $(PART_DIR)/3_place.odb $(PART_DIR)/abstract.sdc flow/ljpme_partition/abstract.tcl
+	@echo "layout: $(PART) views"
+	@$(PART_ENV) ABSTRACT_SDC=$(PART_DIR)/abstract.sdc CORNER=ss $(LAYOUT) -log $(PART_DIR)/logs/abstract_ss.log \
+	  flow/ljpme_partition/abstract.tcl > /dev/null || { tail -20 $(PART_DIR)/logs/abstract_ss.log; exit 1; }
+
+$(PART_LEF): $(PART_LIB_SS)
+
+abstract-partition: $(PART_LEF) $(PART_LIB_SS)
+
+# top layout, with the partitions as abstracts
+TOP_ENV = DESIGN_NAME=$(TOP) SCAN_EN_FREE=1 NETLIST=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) \
+  LIB_FILES='$(SS_LIBS) $(SRAM_LIB) $(REGFILE_LIB) $(PART_LIB_SS)' ADDITIONAL_LEFS='$(SRAM_LEF) $(REGFILE_LEF) $(PART_LEF)' \
+  RESULTS_DIR=$(TOP_DIR) REPORTS_DIR=$(TOP_DIR)/reports
+
+$(eval $(call layout_stage,$(TOP_DIR),$(TOP),1_floorplan,$(TOP_NETLIST) $(TOP_SDC) $(PART_LEF) $(PART_LIB_SS),floorplan,TOP_ENV))
+$(eval $(call layout_stage,$(TOP_DIR),$(TOP),2_power,$(TOP_DIR)/1_floorplan.odb,power,TOP_ENV))
+$(eval $(call layout_stage,$(TOP_DIR),$(TOP),3_place,$(TOP_DIR)/2_power.odb $(TOP_SDC),place,TOP_ENV))
+
+floorplan-top: $(TOP_DIR)/1_floorplan.odb
+power-top: $(TOP_DIR)/2_power.odb
+place-top: $(TOP_DIR)/3_place.odb
+
 # pictures from DEF
 $(PART_DIR)/$(PART)_placed.png: $(PART_DIR)/3_place.odb flow/common/picture.tcl
 	DEF_FILE=$(PART_DIR)/3_place.def IMAGE_FILE=$@ ADDITIONAL_LEFS='$(SRAM_LEF)' $(VIEWER) flow/common/picture.tcl > $(PART_DIR)/logs/picture.log
 
 picture-partition: $(PART_DIR)/$(PART)_placed.png
+
+$(TOP_DIR)/$(TOP)_placed.png: $(TOP_DIR)/3_place.odb flow/common/picture.tcl
+	DEF_FILE=$(TOP_DIR)/3_place.def IMAGE_FILE=$@ ADDITIONAL_LEFS='$(SRAM_LEF) $(REGFILE_LEF) $(PART_LEF)' \
+	  $(VIEWER) flow/common/picture.tcl > $(TOP_DIR)/logs/picture.log
+
+picture-top: $(TOP_DIR)/$(TOP)_placed.png
 
 # flow in continuous integration: the partition through placement, with its checks
 ci-flow: place-partition
@@ -134,8 +186,15 @@ clean-partition:
 
 FORCE:
 
-.PHONY: FORCE synth-partition floorplan-partition power-partition place-partition picture-partition \
-  ci-flow eq-partition count clean-partition
+.PHONY: FORCE synth-partition synth-top abstract-partition floorplan-top power-top place-top picture-top floorplan-partition power-partition place-partition picture-partition \
+  ci-flow eq-partition count clean-partition run-partition run-top
+
+# run a script of your own on a level's layout, as in make run-top SCRIPT=paths.tcl
+run-partition:
+	@$(PART_ENV) $(LAYOUT) $(SCRIPT)
+
+run-top:
+	@$(TOP_ENV) $(LAYOUT) $(SCRIPT)
 
 # print a variable, as in make print-PART_ENV
 print-%:

@@ -6,3 +6,6 @@ p04,ljpme_partition,place,-197.8,-172083.3,-25.2,127919,,,55.7,lane regions over
 p05,ljpme_partition,place,-11.2,-21.9,-43.4,1322,,4863.1,55.4,modules grouped across borders; no regions
 p06,ljpme_partition,place,-109.3,-1653.2,-45.3,47264,,4879.4,55.4,lane regions below a 20 um strip; rejected
 p07,ljpme_partition,place,-20.4,-3254.6,-44.0,553,,4897.3,54.8,modules kept apart in synthesis; -18.8 ps without scan_en paths
+p08,ljpme_partition,place,-0.3,-0.3,-43.7,139,,4944.0,55.0,RTL of the second landing; 36628 cells
+t01,ljpme_spreader,place,-436.9,-64262.5,-2.7,,,,87.4,first top placement; -82.3 ps without scan inputs
+t02,ljpme_spreader,place,-299.2,-443857.7,-2.7,1,,4230.2,87.5,top scan pins moved to their chain ends; -100.4 ps and -1661.9 ps without scan inputs

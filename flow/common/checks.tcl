@@ -35,14 +35,19 @@ proc check_constraints {} {
 
   check_setup -unconstrained_endpoints > $::env(REPORTS_DIR)/unconstrained.rpt
   set channel [open $::env(REPORTS_DIR)/unconstrained.rpt]
-  set unconstrained [string trim [read $channel]]
+  set unconstrained {}
+  foreach line [split [read $channel] "\n"] {
+    if {[string match -nocase "*unconstrained endpoint*" $line]} {
+      lappend unconstrained $line
+    }
+  }
   close $channel
-  if {$unconstrained ne ""} {
-    puts $report $unconstrained
+  foreach line $unconstrained {
+    puts $report $line
   }
   close $report
 
-  if {[llength $empty] > 0 || $unconstrained ne ""} {
+  if {[llength $empty] > 0 || [llength $unconstrained] > 0} {
     error "checks: constraints match nothing or leave endpoints unconstrained, see $::env(REPORTS_DIR)/constraints.rpt"
   }
   puts "checks: every constraint matches, every endpoint is constrained"

@@ -78,3 +78,21 @@ proc place_ports_on_slots {edge layer ports slots} {
     place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
   }
 }
+
+proc check_pins_placed {} {
+  set unplaced {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set placed 0
+    foreach bpin [$bterm getBPins] {
+      if {[$bpin getPlacementStatus] ne "NONE"} {
+        set placed 1
+      }
+    }
+    if {!$placed} {
+      lappend unplaced [$bterm getName]
+    }
+  }
+  if {[llength $unplaced] > 0} {
+    error "pins: ports without a pin: $unplaced"
+  }
+}

@@ -55,7 +55,7 @@ proc area_figures {} {
     utilization [expr {100.0 * ($std + $macro) / $core_area}]]
 }
 
-# Worst setup slack of the paths that start at no scan port
+# Worst and total negative setup slack of the paths that start at no scan port
 proc functional_slack {scan_ports} {
   set starts [all_registers]
   foreach port [all_inputs] {
@@ -70,22 +70,34 @@ proc functional_slack {scan_ports} {
       lappend starts $port
     }
   }
-  set paths [find_timing_paths -from $starts -path_delay max -group_path_count 1 -sort_by_slack]
+  set paths [find_timing_paths -from $starts -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+    -sort_by_slack]
   if {[llength $paths] == 0} {
-    return 0.0
+    return [list 0.0 0.0]
   }
-  return [get_property [lindex $paths 0] slack]
+  set worst [get_property [lindex $paths 0] slack]
+  set total 0.0
+  foreach path $paths {
+    set slack [get_property $path slack]
+    if {$slack < 0} {
+      set total [expr {$total + $slack}]
+    }
+  }
+  return [list $worst $total]
 }
 
 # Write the stage's timing, area and cell reports, and one row for the run table
-proc report_stage {stage} {
+# Unplaced cells make timing meaningless, so the floorplan and grid stages report area alone.
+proc report_stage {stage {timing 1}} {
   set dir $::env(REPORTS_DIR)
   file mkdir $dir
   set prefix $dir/$stage
 
-  if {[llength [all_clocks]] == 0} {
+  if {!$timing || [llength [all_clocks]] == 0} {
     set area [area_figures]
-    puts [format "%s %s: no clocks, utilization %.1f%%" $::env(DESIGN_NAME) $stage [dict get $area utilization]]
+    set counts [count_cells]
+    puts [format "%s %s: utilization %.1f%%, %d cells, %d macros" $::env(DESIGN_NAME) $stage \
+      [dict get $area utilization] [dict get $counts standard] [dict get $counts macros]]
     return
   }
 
@@ -96,11 +108,12 @@ proc report_stage {stage} {
   check_setup -verbose > $prefix.check_setup.rpt
 
   set wns [sta::worst_slack -max]
-  set functional_wns $wns
-  if {[info exists ::scan_ports]} {
-    set functional_wns [functional_slack $::scan_ports]
-  }
   set tns [sta::total_negative_slack -max]
+  set functional_wns $wns
+  set functional_tns $tns
+  if {[info exists ::scan_ports]} {
+    lassign [functional_slack $::scan_ports] functional_wns functional_tns
+  }
   set hold [sta::worst_slack -min]
   set area [area_figures]
   set counts [count_cells]
@@ -109,6 +122,7 @@ proc report_stage {stage} {
   set summary [open $prefix.summary.rpt w]
   puts $summary [format "wns_ps %.1f" $wns]
   puts $summary [format "functional_wns_ps %.1f" $functional_wns]
+  puts $summary [format "functional_tns_ps %.1f" $functional_tns]
   puts $summary [format "tns_ps %.1f" $tns]
   puts $summary [format "hold_ps %.1f" $hold]
   dict for {key value} $area {
@@ -124,8 +138,9 @@ proc report_stage {stage} {
     {} {} [format %.1f [dict get $area standard_area]] [format %.1f [dict get $area utilization]]]
   write_stage_row $prefix.row.csv
 
-  puts [format "%s %s: WNS %.1f ps (%.1f ps without scan inputs), TNS %.1f ps, hold %.1f ps, utilization %.1f%%, %d cells (SLVT %.1f%%)" \
-    $::env(DESIGN_NAME) $stage $wns $functional_wns $tns $hold [dict get $area utilization] [dict get $counts standard] $slvt_share]
+  puts [format "%s %s: WNS %.1f ps, TNS %.1f ps (without scan inputs %.1f ps, %.1f ps), hold %.1f ps, utilization %.1f%%, %d cells (SLVT %.1f%%)" \
+    $::env(DESIGN_NAME) $stage $wns $tns $functional_wns $functional_tns $hold [dict get $area utilization] \
+    [dict get $counts standard] $slvt_share]
 }
 
 proc write_stage_row {file} {
@@ -137,15 +152,18 @@ proc write_stage_row {file} {
 # Route the placed design globally, after it is saved, to count the overflow of its routing
 proc estimate_congestion {stage} {
   set report $::env(REPORTS_DIR)/$stage.congestion.rpt
+  file delete $report
   global_route -allow_congestion -congestion_report_file $report
   set overflow 0
-  set channel [open $report]
-  foreach line [split [read $channel] "\n"] {
-    if {[regexp {congestion:(\d+)} $line -> excess]} {
-      incr overflow $excess
+  if {[file exists $report]} {
+    set channel [open $report]
+    foreach line [split [read $channel] "\n"] {
+      if {[regexp {congestion:(\d+)} $line -> excess]} {
+        incr overflow $excess
+      }
     }
+    close $channel
   }
-  close $channel
   lset ::stage_row 5 $overflow
   write_stage_row $::env(REPORTS_DIR)/$stage.row.csv
   set summary [open $::env(REPORTS_DIR)/$stage.summary.rpt a]

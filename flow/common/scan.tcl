@@ -91,7 +91,8 @@ proc scan_remove_dead_drivers {net} {
 
 # Order the scan flops into chains by location and connect them (lsort is stable, so strips keep their order in y)
 # Each chain takes one band of columns and runs up and down in four strips, so it starts and ends on the south edge.
-proc scan_stitch_chains {chains scan_in scan_out} {
+# With a pin layer given, each chain's scan_in and scan_out pins move to the south edge below its first and last flop.
+proc scan_stitch_chains {chains scan_in scan_out {pin_layer ""}} {
   set block [ord::get_db_block]
   set flops {}
   foreach inst [$block getInsts] {
@@ -145,6 +146,14 @@ proc scan_stitch_chains {chains scan_in scan_out} {
     $out_port connect $previous
     if {$old_net ne "NULL"} {
       scan_remove_dead_drivers $old_net
+    }
+    if {$pin_layer ne ""} {
+      set dbu [$block getDbUnitsPerMicron]
+      foreach {port entry} [list "$scan_in\[$chain\]" [lindex $ordered 0] "$scan_out\[$chain\]" [lindex $ordered end]] {
+        set box [[lindex $entry 0] getBBox]
+        place_pin -pin_name $port -layer $pin_layer -location [list [expr {double([$box xMin]) / $dbu}] 0] \
+          -force_to_die_boundary
+      }
     }
     puts $report "chain $chain: [llength $ordered] flops, $scan_in\[$chain\] -> [[lindex $ordered 0 0] getName] ... [[lindex $ordered end 0] getName] -> $scan_out\[$chain\]"
   }

@@ -148,25 +148,10 @@ set clock_y [expr {$core_y0 + $core_height / 2}]
 place_pin -pin_name $clock_port -layer $clock_pin_layer -location [list $clock_x $clock_y] -pin_size {0.024 0.576}
 puts [format "floorplan: %s at %.3f %.3f um on %s" $clock_port $clock_x $clock_y $clock_pin_layer]
 
-# check that every port has a place
-set unplaced {}
-foreach bterm [$block getBTerms] {
-  set placed 0
-  foreach bpin [$bterm getBPins] {
-    if {[$bpin getPlacementStatus] ne "NONE"} {
-      set placed 1
-    }
-  }
-  if {!$placed} {
-    lappend unplaced [$bterm getName]
-  }
-}
-if {[llength $unplaced] > 0} {
-  error "floorplan: ports without a pin: $unplaced"
-}
+check_pins_placed
 
 # swap to scan flops
 scan_swap_flops $scan_enable
 
-report_stage 1_floorplan
+report_stage 1_floorplan 0
 save_stage 1_floorplan

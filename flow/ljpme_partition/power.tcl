@@ -24,5 +24,5 @@ add_pdn_connect -grid sram -layers [list M4 $strap_layer]
 
 pdngen
 
-report_stage 2_power
+report_stage 2_power 0
 save_stage 2_power

@@ -1,0 +1,32 @@
+# Top placement
+
+source flow/ljpme_spreader/setup.tcl
+read_db $::env(RESULTS_DIR)/2_power.odb
+set_layer_parasitics
+read_constraints $::env(SDC_FILE)
+
+# place once to order the scan chains by location
+global_placement -density $place_density
+scan_stitch_chains $scan_chains scan_in scan_out $south_pin_layer
+check_constraints
+
+# place for timing, then repair and legalize
+global_placement -timing_driven -density $place_density -skip_initial_place
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+improve_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_stage 3_place
+check_macros {R0 MY}
+check_supplies {VDD VSS}
+
+save_stage 3_place
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $::env(RESULTS_DIR)/3_place.v
+
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+estimate_congestion 3_place

@@ -1,0 +1,48 @@
+# Top settings
+
+source flow/common/libraries.tcl
+source flow/common/reports.tcl
+source flow/common/pins.tcl
+source flow/common/scan.tcl
+source flow/common/checks.tcl
+
+set_thread_count $::env(NUM_CORES)
+read_libraries
+
+# outline: west strip, two columns of partitions, east strip
+set west_strip 30.0
+set east_strip 20.0
+set channel 12.0
+set core_margin 2.16
+set partition_master ljpme_partition
+
+# Partition corners go on a grid of 0.432 um in x and 2.16 um in y, so that their M4 and M5 pins sit on
+# the top's tracks and their rows on the top's rows.
+set partition_grid_x 0.432
+set partition_grid_y 2.16
+
+# memories of the west strip
+set table_master fakeram_256x128
+set fifo_master fakeregfile_64x64
+set macro_halo 2.0
+
+# routing and pins
+set signal_layers M2-M7
+set routing_adjustment 0.25
+set edge_pin_layer M4
+set north_pin_layer M5
+set south_pin_layer M5
+set clock_pin_layer M7
+set clock_port core_clk
+
+# power
+set supply_pin_layer M9
+set htree_gap 4.0
+
+# scan
+set scan_chains 4
+set scan_enable scan_en
+set scan_ports {scan_en scan_in*}
+
+# placement
+set place_density 0.6

@@ -1,0 +1,42 @@
+Top placement (t01, t02)
+========================
+
+The top was placed with the four partitions as abstracts written from the placed partition of p08
+(LEF and a slow-corner timing model). Its own logic is placed in the west and east strips, and the
+channels are kept free by soft blockages. The global route of the placed top overflows by one track.
+
+Every path worse than -100 ps starts at ``scan_en``. The functional constraints give it 450 ps of
+input delay at 1 GHz, and the flow leaves it free so that hold repair covers the shift paths. Its tree
+then has 520 ps to reach 6,047 scan flops in both strips and the four partitions from one pin at the
+middle of the south edge::
+
+  Startpoint: scan_en (input port clocked by core_clk)
+  Endpoint: u_axi.write_data[25]$_DFFE_PP_
+  rebuffer4242/A (BUFx6f_ASAP7_75t_SL)   wire 96.5 ps   slew 291.7 ps
+  slack (VIOLATED)                                          -299.2
+
+In operation ``scan_en`` is held low, and the functional sign-off holds it by case analysis, so these
+paths are not real. The summary reports the figures without the scan inputs as well.
+
+The worst functional paths are in the weight generator, where one stage multiplies the 28-bit square
+by seven bits of the fraction::
+
+  Startpoint: u_scheduler.u_weights_y.square_fraction[7]$_DFF_P_
+  Endpoint: u_scheduler.u_weights_y.cube_upper[33]$_DFF_P_
+  slack (VIOLATED)                                          -82.3
+
+``cube_upper``, ``cube_lower`` and ``outer_high`` of all three axes fail by up to 100 ps, which is a
+matter for the RTL. In t01 the chain of the top's scan flops that runs from the west strip to the east
+strip ended at a pin in the west, and ``scan_out[1]`` missed its output delay by 66 ps. The top's chain
+pins now move to the south edge below the first and last flop of their chain.
+
+====  ========  ============  ==========================  ==========
+Run   WNS ps    TNS ps        without scan inputs, ps     Overflow
+====  ========  ============  ==========================  ==========
+t01   -436.9    -64,262.5     -82.3                       not run
+t02   -299.2    -443,857.7    -100.4, TNS -1,661.9        1
+====  ========  ============  ==========================  ==========
+
+The top's timing rests on the partition model of a placed, unrouted partition and on the typical-only
+SRAM views, so it is an estimate. The scan chains of the nw and ne partitions reach their ports over
+the south partitions, and ``scan_out[17]`` misses its 450 ps output delay by 55 ps.
