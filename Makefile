@@ -158,6 +158,8 @@ picture-top: $(TOP_DIR)/$(TOP)_placed.png
 ci-flow: place-partition
 	@cat $(PART_DIR)/reports/3_place.summary.rpt
 
+ci: ci-flow eq-partition
+
 # equivalence of the placed partition netlist with the RTL
 eq-partition: place-partition
 	@echo "equivalence: $(PART)"
@@ -187,7 +189,7 @@ clean-partition:
 FORCE:
 
 .PHONY: FORCE synth-partition synth-top abstract-partition floorplan-top power-top place-top picture-top floorplan-partition power-partition place-partition picture-partition \
-  ci-flow eq-partition count clean-partition run-partition run-top
+  ci ci-flow eq-partition count clean-partition run-partition run-top
 
 # run a script of your own on a level's layout, as in make run-top SCRIPT=paths.tcl
 run-partition:

@@ -129,6 +129,8 @@ place_ports_on_slots right $edge_pin_layer $east_ports $slots
 place_ports_on_slots left $edge_pin_layer $west_ports $slots
 
 # put scan on the south edge, each chain's pins at the middle of its band of columns
+# The north edge is lined with SRAMs and the west and east edges carry the buses, while the top's scan ports
+# lie on its south edge, so the chains start and end there.
 set scan_ports {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set x [expr {$core_x0 + ($chain + 0.5) * $core_width / $scan_chains}]
