@@ -120,7 +120,11 @@ $(PART_DIR)/abstract.sdc: $(PART_SDC)
 	@mkdir -p $(dir $@)
 	@grep -v "set_driving_cell" $< > $@
 
-$(PART_LIB_SS): $(PART_DIR)/3_place.odb $(PART_DIR)/abstract.sdc flow/ljpme_partition/abstract.tcl
+$(PART_DIR)/abstract.sha: $(PART_DIR)/3_place.odb $(PART_DIR)/abstract.sdc FORCE
+	$(call stamp,$(PART_DIR)/3_place.odb $(PART_DIR)/abstract.sdc $(FLOW_COMMON) flow/$(PART)/setup.tcl \
+	  flow/$(PART)/abstract.tcl,$(PART_ENV))
+
+$(PART_LIB_SS): $(PART_DIR)/abstract.sha
 	@echo "layout: $(PART) views"
 	@$(PART_ENV) ABSTRACT_SDC=$(PART_DIR)/abstract.sdc CORNER=ss $(LAYOUT) -log $(PART_DIR)/logs/abstract_ss.log \
 	  flow/ljpme_partition/abstract.tcl > /dev/null || { tail -20 $(PART_DIR)/logs/abstract_ss.log; exit 1; }
