@@ -123,39 +123,48 @@ place_ports_on_slots top $north_pin_layer $north_ports $slots
 set clock_x [nearest_track $clock_pin_layer [expr {$west_x + $partition_width + $channel_x / 2}]]
 place_pin -pin_name $clock_port -layer $clock_pin_layer -location [list $clock_x $die_height] -force_to_die_boundary
 
-# scan on the south edge: each partition chain below its own pins, the north row's beside the south row's,
-# the top's chains below the strips, and scan_en below the channel between the columns
+# scan on the south edge: the south row's chains below their own pins, the north row's and scan_en below
+# the channel between the columns, and the top's chains below the strips
+# Rows stop at the partitions, so a wire over a partition can't be buffered. The north row's scan nets run
+# down the channel instead, where repeaters can stand.
 proc pin_x {inst pin} {
   set box [[$inst findITerm $pin] getBBox]
   return [expr {([$box xMin] + [$box xMax]) / 2.0 / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
+proc scan_port {inst pin} {
+  foreach bterm [[[$inst findITerm $pin] getNet] getBTerms] {
+    return [$bterm getName]
+  }
+  error "floorplan: [$inst getName]/$pin reaches no port"
+}
+set channel_ports [dict create w {} e {}]
 foreach inst $partitions {
-  set offset [expr {[string index [$inst getName] end-1] eq "n" ? 1.44 : 0.0}]
+  set pins {}
   foreach iterm [$inst getITerms] {
     set pin [[$iterm getMTerm] getName]
-    if {![regexp {^scan_(in|out)\[} $pin]} {
-      continue
+    if {[regexp {^scan_(in|out)\[} $pin]} {
+      lappend pins $pin
     }
-    set net [$iterm getNet]
-    set port ""
-    foreach bterm [$net getBTerms] {
-      set port [$bterm getName]
+  }
+  foreach pin [lsort -dictionary $pins] {
+    if {[string index [$inst getName] end-1] eq "n"} {
+      dict lappend channel_ports [string index [$inst getName] end] [scan_port $inst $pin]
+    } else {
+      place_pin -pin_name [scan_port $inst $pin] -layer $south_pin_layer -location [list [pin_x $inst $pin] 0] \
+        -force_to_die_boundary
     }
-    if {$port eq ""} {
-      error "floorplan: [$inst getName]/$pin reaches no port"
-    }
-    set shift [expr {[string match scan_in* $pin] ? -$offset : $offset}]
-    place_pin -pin_name $port -layer $south_pin_layer -location [list [expr {[pin_x $inst $pin] + $shift}] 0] \
-      -force_to_die_boundary
   }
 }
+set channel_ports [concat [dict get $channel_ports w] [list $scan_enable] [dict get $channel_ports e]]
+set slots [pin_slots $south_pin_layer [expr {$west_x + $partition_width + 1}] [expr {$east_x - 1}] \
+  [llength $channel_ports]]
+place_ports_on_slots bottom $south_pin_layer $channel_ports $slots
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set x [expr {$chain < $scan_chains / 2 ? $core_x0 + 4 + 6 * $chain : $core_x1 - 4 - 6 * ($chain - $scan_chains / 2)}]
   place_pin -pin_name "scan_in\[$chain\]" -layer $south_pin_layer -location [list $x 0] -force_to_die_boundary
   place_pin -pin_name "scan_out\[$chain\]" -layer $south_pin_layer -location [list [expr {$x + 1.44}] 0] \
     -force_to_die_boundary
 }
-place_pin -pin_name $scan_enable -layer $south_pin_layer -location [list $clock_x 0] -force_to_die_boundary
 
 check_pins_placed
 

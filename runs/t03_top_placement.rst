@@ -1,5 +1,5 @@
-Top placement (t01, t02)
-========================
+Top placement (t01 to t03)
+==========================
 
 The top was placed with the four partitions as abstracts written from the placed partition of p08
 (LEF and a slow-corner timing model). Its own logic is placed in the west and east strips, and the
@@ -37,6 +37,25 @@ t01   -436.9    -64,262.5     -82.3                       not run
 t02   -299.2    -443,857.7    -100.4, TNS -1,661.9        1
 ====  ========  ============  ==========================  ==========
 
-The top's timing rests on the partition model of a placed, unrouted partition and on the typical-only
-SRAM views, so it is an estimate. The scan chains of the nw and ne partitions reach their ports over
-the south partitions, and ``scan_out[17]`` misses its 450 ps output delay by 55 ps.
+In t02 the scan chains of the nw and ne partitions reached their ports on the south edge straight
+over the south partitions. Rows stop at the partitions, so those wires could not be buffered::
+
+  u_part_nw/scan_out[5] (ljpme_partition)          158.3 ps
+  rebuffer1499/Y (BUFx2_ASAP7_75t_SL)   36.5 fF   slew 193.2 ps
+  scan_out[17] (out)                               slew 371.6 ps
+  slack (VIOLATED)                                          -54.8
+
+In t03 the north row's scan pins and ``scan_en`` stand on the south edge below the channel between the
+columns, and their nets run down the channel, where repeaters can stand. ``scan_out[17]`` then meets
+its output delay, and the global route no longer overflows.
+
+====  ========  ============  ==========================  ==========
+Run   WNS ps    TNS ps        without scan inputs, ps     Overflow
+====  ========  ============  ==========================  ==========
+t02   -299.2    -443,857.7    -100.4, TNS -1,661.9        1
+t03   -429.4    -48,105.0     -92.3, TNS -1,987.2         0
+====  ========  ============  ==========================  ==========
+
+The worst path from ``scan_en`` in t03 crosses the die from its pin to ``u_axi.frame_atoms[11]`` at the
+north end of the west strip. The top's timing rests on the partition model of a placed, unrouted
+partition and on the typical-only SRAM views, so it is an estimate.
