@@ -9,4 +9,4 @@ p07,ljpme_partition,place,-20.4,-3254.6,-44.0,553,,4897.3,54.8,modules kept apar
 p08,ljpme_partition,place,-0.3,-0.3,-43.7,139,,4944.0,55.0,RTL of the second landing; 36628 cells
 t01,ljpme_spreader,place,-436.9,-64262.5,-2.7,,,,87.4,first top placement; -82.3 ps without scan inputs
 t02,ljpme_spreader,place,-299.2,-443857.7,-2.7,1,,4230.2,87.5,top scan pins moved to their chain ends; -100.4 ps and -1661.9 ps without scan inputs
-t03,ljpme_spreader,place,-429.4,-48105.0,-2.7,0,,4203.7,87.3,north row's scan pins below the channel; -92.3 ps and -1987.2 ps without scan inputs
+t03,ljpme_spreader,place,-429.4,-48105.0,-2.7,0,,4072.1,87.3,north row's scan pins below the channel; -92.3 ps and -1987.2 ps without scan inputs
