@@ -10,3 +10,5 @@ p08,ljpme_partition,place,-0.3,-0.3,-43.7,139,,4944.0,55.0,RTL of the second lan
 t01,ljpme_spreader,place,-436.9,-64262.5,-2.7,,,,87.4,first top placement; -82.3 ps without scan inputs
 t02,ljpme_spreader,place,-299.2,-443857.7,-2.7,1,,4230.2,87.5,top scan pins moved to their chain ends; -100.4 ps and -1661.9 ps without scan inputs
 t03,ljpme_spreader,place,-429.4,-48105.0,-2.7,0,,4072.1,87.3,north row's scan pins below the channel; -92.3 ps and -1987.2 ps without scan inputs
+p09,ljpme_partition,place,7.9,0.0,-42.9,311,,4898.3,54.9,SRAM pins moved onto the M4 tracks; every pin has an access point
+t04,ljpme_spreader,place,-106.1,-7769.6,-5.5,2,,4124.2,87.4,table and FIFO pins on the M4 tracks, views of p09; -86.2 ps and -816.9 ps without scan inputs

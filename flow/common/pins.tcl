@@ -96,3 +96,45 @@ proc check_pins_placed {} {
     error "pins: ports without a pin: $unplaced"
   }
 }
+
+# Direction, centre and track coordinates, in database units, of an instance pin across its layer
+proc pin_tracks {iterm} {
+  set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+  set box [$iterm getBBox]
+  set grid [[ord::get_db_block] findTrackGrid $layer]
+  if {[$layer getDirection] eq "HORIZONTAL"} {
+    return [list HORIZONTAL [expr {([$box yMin] + [$box yMax]) / 2}] [$grid getGridY]]
+  }
+  return [list VERTICAL [expr {([$box xMin] + [$box xMax]) / 2}] [$grid getGridX]]
+}
+
+# Move a placed macro down or left by less than one track, so that its signal pins lie on their layer's tracks
+proc align_macro_pins {inst} {
+  set signals [lmap iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL"} continue
+    set iterm
+  }]
+  lassign [pin_tracks [lindex $signals 0]] direction centre tracks
+  set below [lindex $tracks 0]
+  foreach track $tracks {
+    if {$track <= $centre} {
+      set below $track
+    }
+  }
+  set status [$inst getPlacementStatus]
+  $inst setPlacementStatus PLACED
+  lassign [$inst getLocation] x y
+  if {$direction eq "HORIZONTAL"} {
+    $inst setLocation $x [expr {$y - ($centre - $below)}]
+  } else {
+    $inst setLocation [expr {$x - ($centre - $below)}] $y
+  }
+  $inst setPlacementStatus $status
+
+  foreach iterm $signals {
+    lassign [pin_tracks $iterm] direction centre tracks
+    if {[lsearch -exact -integer -sorted $tracks $centre] < 0} {
+      error "pins: [$inst getName]/[[$iterm getMTerm] getName] lies on no track"
+    }
+  }
+}

@@ -82,6 +82,7 @@ dict for {bank members} $banks {
   incr pair
 }
 foreach name $srams {
+  align_macro_pins [$block findInst $name]
   [$block findInst $name] setPlacementStatus FIRM
 }
 

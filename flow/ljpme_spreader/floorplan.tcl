@@ -87,6 +87,7 @@ set table [lindex [instances_of $table_master] 0]
 set table_height [expr {double([[$table getMaster] getHeight]) / $dbu}]
 set table_y [snap_up [expr {$core_y0 + ($core_height - $table_height) / 2}] $row_height]
 place_macro -macro_name [$table getName] -location [list $core_x0 $table_y] -orientation MY -exact
+align_macro_pins $table
 $table setPlacementStatus FIRM
 
 set fifo_y $table_y
@@ -94,6 +95,7 @@ foreach fifo [instances_of $fifo_master] {
   set fifo_height [expr {double([[$fifo getMaster] getHeight]) / $dbu}]
   set fifo_y [expr {$row_height * floor(($fifo_y - $macro_halo - $fifo_height) / $row_height)}]
   place_macro -macro_name [$fifo getName] -location [list $core_x0 $fifo_y] -orientation MY -exact
+  align_macro_pins $fifo
   $fifo setPlacementStatus FIRM
 }
 
