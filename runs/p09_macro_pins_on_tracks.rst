@@ -26,5 +26,6 @@ t03    top                    -429.4    -48,105.0   0
 t04    top                    -106.1    -7,769.6    2
 =====  =====================  ========  ==========  ==========
 
-p09 also used a later RTL, so the change in slack is not due to the move alone. Detailed routing has
+p08 and p09 place the same netlist, so the differences in slack and overflow come from placement
+starting from macros 0.3 um lower. They are within what a small change moves. Detailed routing has
 not been run on either level.
