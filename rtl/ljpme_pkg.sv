@@ -10,7 +10,7 @@ package ljpme_pkg;
 
   // partition latencies from the bcast_in pins
   localparam int PART_READ_LATENCY = 4;
-  localparam int PART_DONE_LATENCY = 9 + ATOM_SLOT;
+  localparam int PART_DONE_LATENCY = 8 + ATOM_SLOT;
 
   // first read-and-clear after the last atom packet
   localparam int READ_GAP = PART_DONE_LATENCY - 2;
