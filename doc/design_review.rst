@@ -44,8 +44,9 @@ the review of the plan as corrected. The last column names the testbench run
      - A skid FIFO of 10 beats against a credit loop of 11 to 15 cycles stretches
        the readout to 2,253 to 3,072 cycles.
      - serious
-     - The FIFO depth equals the counted loop, read-and-clears skip the lane, and
-       ``readout_cycles`` counts from the first beat to the last at the port.
+     - The FIFO depth equals the counted loop (8 beats as built), read-and-clears
+       skip the lane, and ``readout_cycles`` counts from the first beat to the
+       last at the port.
      - ``workload`` (``readout_cycles``), ``stall``
    * - R5
      - A merge register after the east partition's inputs pairs the odd point of
@@ -116,5 +117,5 @@ the review of the plan as corrected. The last column names the testbench run
      - Spread-done took 33 cycles when the last atom closely followed another.
      - moderate
      - An atom is popped only with a reserved broadcast slot, which cuts the
-       free-slot latency to 24 cycles (26 allowed) and the worst gap to 31.
+       free-slot latency to 23 cycles (26 allowed) and the worst gap to 31.
      - ``workload`` (spread-done sweep over the last gap)

@@ -277,7 +277,7 @@ Latency from the packet on ``bcast_in`` (c)    ``LANES`` 2  ``LANES`` 1
 ============================================== ============ ============
 ``bcast_out_*``                                c + 1        c + 1
 READ: own point on ``rdo_out_data[447:224]``   c + 4        c + 4
-SPREAD or EMPTY with last: ``rdo_out_done``    c + 17       c + 25
+SPREAD or EMPTY with last: ``rdo_out_done``    c + 16       c + 24
 ``rdo_in_*`` to ``rdo_out_*``                  1            1
 ============================================== ============ ============
 

@@ -12,7 +12,9 @@ The design is built in ASAP7 at 1.0 GHz as one top level, ``ljpme_spreader``,
 holding four identical hardened partitions, ``ljpme_partition``. It is planned at
 about 123,000 placed cells and 35 SRAMs: 11,000 cells and 3 macros at the top, and
 28,000 cells and 8 macros in each partition. The cell counts are estimates until
-synthesis gives them.
+synthesis gives them. The top's estimate predates the exact weight generator
+(three copies) and the skid FIFO (3,584 flops), which take the top well above
+11,000 cells.
 
 The ports and registers are specified in ``interface.rst``, and the hand-off to
 the chip in ``integration.rst``.
@@ -248,10 +250,10 @@ Event                                                   ``LANES`` 2  ``LANES`` 1
 ======================================================= ============ ============
 ``bcast_out_*`` carries the packet                      c + 1        c + 1
 input register holds the packet                         c + 1        c + 1
-points issue                                            c + 1 to c + 8   c + 1 to c + 16
-last bank read (5 cycles after the last issue)          c + 13       c + 21
-last bank write (3 cycles after its read)               c + 16       c + 24
-``rdo_out_done`` (``PART_DONE_LATENCY``)                c + 17       c + 25
+first bank read                                         c + 5        c + 5
+last bank read                                          c + 12       c + 20
+last bank write (3 cycles after its read)               c + 15       c + 23
+``rdo_out_done`` (``PART_DONE_LATENCY``)                c + 16       c + 24
 READ: own point on ``rdo_out_data[447:224]``            c + 4        c + 4
 ======================================================= ============ ============
 
@@ -267,7 +269,7 @@ The top must keep these packet rules:
 * SPREAD and EMPTY packets start at least ``ATOM_SLOT`` cycles apart and an even
   number of cycles apart.
 * The first READ after the last SPREAD or EMPTY comes at least
-  ``READ_GAP`` = ``PART_DONE_LATENCY`` - 2 cycles later (15 at ``LANES`` = 2).
+  ``READ_GAP`` = ``PART_DONE_LATENCY`` - 2 cycles later (14 at ``LANES`` = 2).
 * READ packets come in beat order, at most one a cycle, with gaps of any length.
 * The first SPREAD after a READ comes at least one cycle after it.
 * No packet comes while the partition clears its banks after reset.
@@ -329,8 +331,8 @@ sum register before the first is written.
 Readout after spreading. A read-and-clear is the same read-modify-write with zero
 as the new value, and the read data after the forwarding select is the readout
 value. It skips the lane. With ``READ_GAP`` the first read-and-clear reads its
-bank in c + ``PART_DONE_LATENCY`` (c + 17), after the last spreading write of
-every bank (c + 16). Reads of one bank during readout are at least 4 cycles apart,
+bank in c + ``PART_DONE_LATENCY`` (c + 16), after the last spreading write of
+every bank (c + 15). Reads of one bank during readout are at least 4 cycles apart,
 since z runs fastest, so each clear is written before the next read of that bank
 and the next frame's first read of a bank is at least 4 cycles after the last
 clear read. Spreads and clears of one bank never overlap.
@@ -338,23 +340,21 @@ clear read. Spreads and clears of one bank never overlap.
 This is the timing of lane 0 for one atom at ``LANES`` = 2 (packet on the pins in
 c, next atom in c + 8):
 
-====== ========== ================ ================
-Cycle  Issue      Bank 0           Bank 1
-====== ========== ================ ================
-c + 1  bank 0
-c + 2  bank 1
-c + 6             read 1
-c + 7             sum 1            read 1
-c + 8             read 2           sum 1
-c + 9             write 1, sum 2   read 2
-c + 10            read 3           write 1, sum 2
-c + 11            write 2, sum 3   read 3
-c + 12            read 4           write 2, sum 3
-c + 13            write 3, sum 4   read 4
-c + 14            read 1 (next)    write 3, sum 4
-c + 15            write 4          read 1 (next)
-c + 16                             write 4
-====== ========== ================ ================
+====== ================ ================
+Cycle  Bank 0           Bank 1
+====== ================ ================
+c + 5  read 1
+c + 6  sum 1            read 1
+c + 7  read 2           sum 1
+c + 8  write 1, sum 2   read 2
+c + 9  read 3           write 1, sum 2
+c + 10 write 2, sum 3   read 3
+c + 11 read 4           write 2, sum 3
+c + 12 write 3, sum 4   read 4
+c + 13 read 1 (next)    write 3, sum 4
+c + 14 write 4          read 1 (next)
+c + 15                  write 4
+====== ================ ================
 
 The four points of an atom in one bank are taken x outer and y inner:
 (x k0, y k0), (x k0, y k0 + 2), (x k0 + 2, y k0), (x k0 + 2, y k0 + 2), where
@@ -614,25 +614,25 @@ The specification's limit is 32 cycles at ``LANES`` = 2.
 Step                                                          Free slot  Worst gap
 ============================================================= ========== ==========
 last atom accepted at the west port                           a          a
-previous atom popped                                          before a   a
+previous atom popped                                          before a   a + 1
 last atom in the show-ahead register                          a + 1      a + 4
-last atom popped (its slot is free 8 cycles after the
-previous pop)                                                 a + 1      a + 8
-broadcast register drives the west partitions (c)             a + 5      a + 12
-west partition done, c + 17                                   a + 22     a + 29
-east partition done, one hop later                            a + 23     a + 30
-``grid_spread_done`` register                                 a + 24     a + 31
+last atom popped                                              a + 1      a + 9
+broadcast register drives the west partitions (c)             a + 5      a + 13
+west partition done, c + 16                                   a + 21     a + 29
+east partition done, one hop later                            a + 22     a + 30
+``grid_spread_done`` register                                 a + 23     a + 31
 ============================================================= ========== ==========
 
-With a free slot the figure is 24 cycles. The worst case is a previous atom popped
-in the very cycle in which the last one is accepted: the show-ahead register is
-then busy, the last atom goes through the FIFO SRAM (4 cycles), and its slot
-comes 8 cycles after the previous pop, for 31 cycles. A previous pop one cycle
-earlier gives 30. Both stay within 32.
+With a free slot the figure is 23 cycles, or 24 when the slot's parity costs a
+cycle (the slot counter keeps its parity across frames and readouts). The worst
+case is two atoms accepted in consecutive cycles, the earlier one popped a cycle
+late for parity, in a + 1. The last atom then finds the show-ahead register
+busy, goes through the FIFO SRAM (valid in a + 4), and is popped in its slot
+8 cycles after the previous pop, for 31 cycles, one within the limit of 32.
 
-At ``LANES`` = 1 the same steps give 32 cycles with a free slot and 47 in the worst
+At ``LANES`` = 1 the same steps give 31 cycles with a free slot and 47 in the worst
 case (the slot comes 16 cycles after the previous pop and the partition's done
-latency is 25), above the 40 cycles that the requirements accept at one lane.
+latency is 24), above the 40 cycles that the requirements accept at one lane.
 
 Critical path of the bank add
 -----------------------------
