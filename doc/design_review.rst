@@ -3,10 +3,9 @@ Design review
 =============
 
 The plan was reviewed before design work by reviewers who had no part in it and
-had only the requirements and the plan. Each finding below was shown with a
-failing case. R1 to R10 come from the review of the first plan, and S1 to S4 from
-the review of the plan as corrected. The last column names the testbench run
-(``+test=NAME``) or the flow run that covers the finding.
+had only the requirements and the plan, which gave R1 to R10. A second review
+gave S1 to S4. Each finding was shown with a failing case. The last column names
+the testbench run (``+test=NAME``) or the flow run that covers the finding.
 
 .. list-table::
    :header-rows: 1

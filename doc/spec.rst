@@ -461,7 +461,9 @@ Reset           Minimum       Tree
 Each minimum is the depth of the reset's own tree plus two ``axi_clk`` cycles (4
 ``core_clk`` cycles), so that the other domain sees the reset at two of its own
 edges and drops any handshake in flight. Apply each reset at least this long,
-alone or together, in any order.
+alone or together, in any order. The logic itself clears with one cycle of
+either reset, because every stage of a tree passes the pulse on at full length,
+so these minimums carry margin.
 
 What ``core_rst_n`` does alone:
 
