@@ -2,9 +2,8 @@
 Integration notes
 =================
 
-``ljpme_spreader`` is one hardened block of the chip, 480 x 320 um in ASAP7 (an
-estimate until the cells are counted), with four copies of ``ljpme_partition``
-inside it. You place it with the coordinate streamer on its west side, the FFT
+``ljpme_spreader`` is one hardened block of the chip, about 462 x 321 um in
+ASAP7, with four copies of ``ljpme_partition`` inside it. You place it with the coordinate streamer on its west side, the FFT
 block on its east side and the AXI4-Lite fabric and the clock source on its north
 side. This note gives what you need to connect, constrain and run it. The ports
 and registers are specified in ``interface.rst``.
@@ -125,8 +124,8 @@ Not yet signed off
 
 No level has been routed, so every figure that comes from a layout (timing,
 IR drop, area and utilization) is still open, and so are the hand-off views.
-The cell counts, the 0.15 um² mean cell area, the outline and the die size are
-estimates until synthesis counts the cells. The SRAM models are typical only, so
+The outline and the die follow the placed but unrouted partition, so they may
+still move. The SRAM models are typical only, so
 any timing that rests on them stays an estimate. The top's IR analysis has no
 load for the four partitions until a power figure for the partition as a macro is
 locked in the specification's limits.

@@ -532,10 +532,13 @@ outline, with a 1.08 um core margin        197.2 x 152.2 um
 ========================================== ==================== ===========
 
 The mean cell area of 0.15 um² assumes a mix of scan flops (0.36 um²), full adders
-(0.20 um²) and small gates (0.04 to 0.13 um²), and stays an estimate until
-synthesis counts the cells and the first placement measures the utilization. If
-the count moves, the floorplan script, which sizes the core from the synthesized
-cell and macro area, keeps the same 53% and 1.3:1.
+(0.20 um²) and small gates (0.04 to 0.13 um²). The floorplan script sizes the core
+from the synthesized cell and macro area at the same 53% and 1.3:1. In run p09
+(the RTL's second landing, 36,628 cells) that area was 15,617 um², which gave a
+core of 195.70 x 150.66 um and an outline of 197.86 x 152.82 um. There are more
+cells than estimated, but they are smaller (4,381 um², 0.12 um² each), so the
+outline stands. Placement with repair took the standard-cell area to 4,898 um²
+and the utilization to 54.9%.
 
 The eight SRAMs stand in one row along the north edge. Every pin of
 ``fakeram_256x128`` is on its west edge on M4, so the two SRAMs of a bank face
@@ -565,20 +568,27 @@ Die
 ---
 
 The die is a rectangle with the west strip, the 2 x 2 partitions and the east
-strip side by side, separated by plain channels of 12 um.
+strip side by side. The strips abut the partition columns, and plain channels of
+at most 12 um separate the columns and the rows. The floorplan script snaps the
+partitions to a 0.432 x 2.16 um grid, which keeps their pins on the top's tracks,
+so the channels come out slightly under 12 um. With the outline of run p09:
 
 ========================================== =========== ==========
 Item                                       Width       Height
 ========================================== =========== ==========
-west strip                                 30
-partitions                                 2 x 197.2   2 x 152.2
-channels                                   3 x 12      1 x 12
-east strip                                 20
-edge margins                                           2 x 1.8
-die                                        480.4 um    320.0 um
+core margins                               2 x 2.16    2 x 2.16
+west strip                                 30.24
+partitions                                 2 x 197.86  2 x 152.82
+channel                                    11.66       11.34
+east strip                                 20.03
+die                                        461.97 um   321.30 um
 ========================================== =========== ==========
 
-The die is fixed once synthesis has counted the cells. The west strip holds the
+The plan's 480 x 320 um counted channels between the strips and the partitions
+as well, which the strips do not need, because their port registers face the
+partitions' pins directly.
+
+The west strip holds the
 table SRAM upright, the two FIFO register files (8.36 x 28.0 um each), the weight
 generator, the scheduler and the AXI slave at its north end. The east strip holds
 the skid FIFO, whose 3,584 flops are most of its cells, and the east port. Channels hold only
@@ -587,12 +597,13 @@ routing, repeaters for the few east-to-west control nets and the H-tree buffers.
 Pins: west ports on the west edge, east ports on the east edge, AXI4-Lite and
 ``core_clk`` on the north edge, scan on the south edge.
 
-Clock tree. The H-tree root buffer stands at the crossing of the channels,
-about (245, 160) in die coordinates. The trunk runs on M6 (horizontal in this
-kit) along the horizontal channel to a buffer under the center of each column,
-about 105 um each way, and the drops run on M7 (vertical) up and down about 82 um
-to the four partition clock pins on M5. Every tap is the same 187 um of wire from
-the root, so the tap arrival spread stays within 15 ps. The strips' own tree branches from
+Clock tree. The H-tree root buffer stands at the crossing of the channels, midway
+between the two columns' clock pins, about (235, 161) in die coordinates. The
+trunk runs on M6 (horizontal in this kit) along the horizontal channel to a buffer
+under the clock pins of each column, about 105 um each way, and the drops run on
+M7 (vertical) up and down about 82 um to the four partition clock pins on M5.
+Every tap is the same 187 um of wire from the root, so the tap arrival spread
+stays within 15 ps. The strips' own tree branches from
 the root feed and is balanced to the partitions' mean flop arrival, and the
 ``axi_clk`` tree is balanced to the west strip's ``core_clk`` flops.
 
@@ -661,7 +672,9 @@ margin                                          270
 =============================================== ============ ==========
 
 The SRAM's timing model is typical only, so every figure that rests on it is an
-estimate, and the derate stands in for the missing slow corner. The lanes'
+estimate, and the derate stands in for the missing slow corner. The placed
+partition of run p09 meets the clock with 7.9 ps of slack at the slow corner on
+estimated wires. No level has been routed yet. The lanes'
 multipliers (16 x 16, 32 x 16 and seven 12 x 48 with rounding) are spread over
 the lane's 5 stages to fit the same period.
 
