@@ -24,6 +24,7 @@ module atom_fifo
   // show-ahead output
   output logic        head_valid,
   output logic [63:0] head_word,
+  output logic [41:0] head_fractions,
   input  logic        head_pop,
 
   // status
@@ -62,6 +63,7 @@ module atom_fifo
   logic        read_bank;
   logic [63:0] read_data_low;
   logic [63:0] read_data_high;
+  logic [63:0] read_data;
 
   // Accept and mark the frame's last atom
   assign accept = atom_valid & atom_ready;
@@ -228,11 +230,23 @@ module atom_fifo
 
   // Take the port's word whenever the queue is empty, so that the late accept
   // only sets the valid bit
+  assign read_data = read_bank ? read_data_high : read_data_low;
+
   always_ff @(posedge clk) begin
     if (read_pending) begin
-      head_word <= read_bank ? read_data_high : read_data_low;
+      head_word <= read_data;
     end else if (atom_valid && queue_empty) begin
       head_word <= word;
+    end
+  end
+
+  // Copy the three fractions for the weight generators. Their first products read each bit some 15
+  // times, and from the show-ahead register those loads missed the clock in placement.
+  always_ff @(posedge clk) begin
+    if (read_pending) begin
+      head_fractions <= {read_data[49:36], read_data[31:18], read_data[13:0]};
+    end else if (atom_valid && queue_empty) begin
+      head_fractions <= {word[49:36], word[31:18], word[13:0]};
     end
   end
 

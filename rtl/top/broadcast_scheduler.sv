@@ -13,6 +13,7 @@ module broadcast_scheduler
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0]       head_word,
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [41:0]       head_fractions,
   output logic              head_pop,
 
   // coefficient lookup
@@ -163,22 +164,22 @@ module broadcast_scheduler
   assign range_error = atom_valid_1 & atom_op_1 == OP_EMPTY;
 
   // Generate the weights while the table is read. The generator runs on the
-  // show-ahead register, so its first stage works in the cycle of the pop.
+  // fractions of the show-ahead register, so its first stage works in the cycle of the pop.
   spline_weights u_weights_x (
     .clk      (clk),
-    .fraction (head_word[13:0]),
+    .fraction (head_fractions[13:0]),
     .weights  (weight_x)
   );
 
   spline_weights u_weights_y (
     .clk      (clk),
-    .fraction (head_word[31:18]),
+    .fraction (head_fractions[27:14]),
     .weights  (weight_y)
   );
 
   spline_weights u_weights_z (
     .clk      (clk),
-    .fraction (head_word[49:36]),
+    .fraction (head_fractions[41:28]),
     .weights  (weight_z)
   );
 

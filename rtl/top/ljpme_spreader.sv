@@ -63,6 +63,7 @@ module ljpme_spreader
 
   logic               head_valid;
   logic [63:0]        head_word;
+  logic [41:0]        head_fractions;
   logic               head_pop;
   logic               armed;
   logic               frame_start;
@@ -153,22 +154,23 @@ module ljpme_spreader
 
   // West strip
   atom_fifo u_atom_fifo (
-    .clk           (core_clk),
-    .reset_n       (core_reset_fifo_n),
-    .core_held     (core_held),
-    .axi_resetting (axi_resetting),
-    .atom_valid    (atom_valid),
-    .atom_ready    (atom_ready),
-    .atom_data     (atom_data),
-    .arm_write     (arm_write),
-    .arm_length    (request_value),
-    .armed         (armed),
-    .frame_start   (frame_start),
-    .head_valid    (head_valid),
-    .head_word     (head_word),
-    .head_pop      (head_pop),
-    .level         (fifo_level),
-    .atom_count    (atom_count)
+    .clk            (core_clk),
+    .reset_n        (core_reset_fifo_n),
+    .core_held      (core_held),
+    .axi_resetting  (axi_resetting),
+    .atom_valid     (atom_valid),
+    .atom_ready     (atom_ready),
+    .atom_data      (atom_data),
+    .arm_write      (arm_write),
+    .arm_length     (request_value),
+    .armed          (armed),
+    .frame_start    (frame_start),
+    .head_valid     (head_valid),
+    .head_word      (head_word),
+    .head_fractions (head_fractions),
+    .head_pop       (head_pop),
+    .level          (fifo_level),
+    .atom_count     (atom_count)
   );
 
   coefficient_table u_table (
@@ -188,23 +190,24 @@ module ljpme_spreader
   broadcast_scheduler #(
     .CREDITS (SKID_DEPTH)
   ) u_scheduler (
-    .clk           (core_clk),
-    .reset_n       (core_reset_scheduler_n),
-    .head_valid    (head_valid),
-    .head_word     (head_word),
-    .head_pop      (head_pop),
-    .lookup        (lookup),
-    .lookup_type   (lookup_type),
-    .coefficients  (coefficients),
-    .credit_return (credit_return),
-    .range_error   (range_error),
-    .readout_start (readout_start),
-    .bcast_valid   (bcast_valid),
-    .bcast_op      (bcast_op),
-    .bcast_last    (bcast_last),
-    .bcast_index   (bcast_index),
-    .bcast_weight  (bcast_weight),
-    .bcast_coef    (bcast_coef)
+    .clk            (core_clk),
+    .reset_n        (core_reset_scheduler_n),
+    .head_valid     (head_valid),
+    .head_word      (head_word),
+    .head_fractions (head_fractions),
+    .head_pop       (head_pop),
+    .lookup         (lookup),
+    .lookup_type    (lookup_type),
+    .coefficients   (coefficients),
+    .credit_return  (credit_return),
+    .range_error    (range_error),
+    .readout_start  (readout_start),
+    .bcast_valid    (bcast_valid),
+    .bcast_op       (bcast_op),
+    .bcast_last     (bcast_last),
+    .bcast_index    (bcast_index),
+    .bcast_weight   (bcast_weight),
+    .bcast_coef     (bcast_coef)
   );
 
   core_registers u_registers (
