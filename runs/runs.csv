@@ -12,3 +12,5 @@ t02,ljpme_spreader,place,-299.2,-443857.7,-2.7,1,,4230.2,87.5,top scan pins move
 t03,ljpme_spreader,place,-429.4,-48105.0,-2.7,0,,4072.1,87.3,north row's scan pins below the channel; -92.3 ps and -1987.2 ps without scan inputs
 p09,ljpme_partition,place,7.9,0.0,-42.9,311,,4898.3,54.9,SRAM pins moved onto the M4 tracks; every pin has an access point
 t04,ljpme_spreader,place,-106.1,-7769.6,-5.5,2,,4124.2,87.4,table and FIFO pins on the M4 tracks, views of p09; -86.2 ps and -816.9 ps without scan inputs
+p10,ljpme_partition,place,-38.4,-3249.8,-43.6,1430,,5044.9,55.2,done countdown one cycle shorter; -38.4 ps and -1046.7 ps without scan inputs
+t05,ljpme_spreader,place,-186.9,-5196.5,-3.3,7,,4310.3,87.6,weight generator rebalanced over its four stages; -5.8 ps and -5.8 ps without scan inputs
