@@ -19,7 +19,7 @@ Two lanes come nearer, so ``LANES`` stays at 2, and the locked goals of 8 cycles
 to spread-done apply as they stand. No goal is pending for this reason.
 
 The margin is small (about 500 cells), and the count moves with the synthesis settings: keeping the
-modules apart alone added 7% (run p07). At one lane the worst spread-done latency would be 47 cycles,
+modules apart alone added 7% (run p07). At one lane the worst spread-done latency would be over 40 cycles,
 above the 40 that the requirements accept for one lane, so the one-lane fallback would itself need a
 shorter pipeline.
 
