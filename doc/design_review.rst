@@ -102,9 +102,14 @@ the testbench run (``+test=NAME``) or the flow run that covers the finding.
        limits give power only for the macros it sees, so the partitions' 32 SRAMs
        and their cells are left out.
      - serious
-     - Open. It needs a locked power figure for ``ljpme_partition`` as a macro,
-       which only the specification's owner can add. Listed as pending.
-     - pending
+     - No change to the limits. The sign-off command's power check takes each
+       hardened block's power from that block's own sign-off run unless a
+       ``macro_mw`` entry overrides it, and the block's supply pins on M5 carry
+       it into the top's grid. The partition's run must therefore use the
+       sustained workload, SRAMs included. To confirm at the first whole top
+       run: the top's reported power equals its own power plus four times the
+       partition's.
+     - top sign-off run (not yet run)
    * - S3
      - Atoms issued an odd number of cycles apart make a bank read and write in
        the same cycle.
