@@ -111,6 +111,23 @@ floorplan-partition: $(PART_DIR)/1_floorplan.odb
 power-partition: $(PART_DIR)/2_power.odb
 place-partition: $(PART_DIR)/3_place.odb
 
+# partition clock tree, routing and finish, timed at the slow and fast corners
+kit_libs = $(foreach vt,$(VT_NAMES), \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+TT_LIBS = $(call kit_libs,TT)
+FF_LIBS = $(call kit_libs,FF)
+
+PART_CORNER_ENV = $(PART_ENV) LIB_FILES= CORNERS='ss ff' \
+  LIB_FILES_SS='$(SS_LIBS) $(SRAM_LIB)' LIB_FILES_FF='$(FF_LIBS) $(SRAM_LIB)'
+
+$(eval $(call layout_stage,$(PART_DIR),$(PART),4_cts,$(PART_DIR)/3_place.odb $(PART_SDC),clock,PART_CORNER_ENV))
+
+cts-partition: $(PART_DIR)/4_cts.odb
+
 # partition views from the placed partition, one corner a session
 # The model's SDC leaves out the driving cells, which the model would otherwise count into every arc.
 PART_LEF = $(PART_DIR)/$(PART).lef
@@ -192,7 +209,7 @@ clean-partition:
 
 FORCE:
 
-.PHONY: FORCE synth-partition synth-top abstract-partition floorplan-top power-top place-top picture-top floorplan-partition power-partition place-partition picture-partition \
+.PHONY: FORCE cts-partition synth-partition synth-top abstract-partition floorplan-top power-top place-top picture-top floorplan-partition power-partition place-partition picture-partition \
   ci ci-flow eq-partition count clean-partition run-partition run-top
 
 # run a script of your own on a level's layout, as in make run-top SCRIPT=paths.tcl
