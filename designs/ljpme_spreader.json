@@ -83,7 +83,8 @@
   "model": "model/ljpme_model.py",
   "macros": [
     "fakeram_256x128",
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "ljpme_partition"
   ],
   "platform": "asap7",
   "flow": null,
