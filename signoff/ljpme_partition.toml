@@ -1,6 +1,11 @@
 include = "signoff/ljpme_partition.limits.toml"
 design = "designs/ljpme_partition.json"
 
+[files]
+synth = "build/syn/ljpme_partition/ljpme_partition.v"
+def = "build/ljpme_partition/6_final.def"
+gds = "build/ljpme_partition/6_final.gds"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
@@ -8,3 +13,42 @@ model = ["tb/models/fakeram_256x128.sv"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ljpme_partition.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ljpme_partition.shift.sdc"]
+
+# port budgets
+[[timing.port]]
+name = ["core_*", "pos_*", "bcast_*", "rdo_*"]
+modes = ["func"]
+input_ns = [-0.04, 0.55]
+output_ns = [0.0, 0.50]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [-0.04, 0.70]
+output_ns = [0.0, 0.70]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [-0.04, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the RTL ties the scan outputs low, and the layout swaps in scan flops and stitches the chains after placement"

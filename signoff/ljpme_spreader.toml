@@ -2,6 +2,11 @@ include = "signoff/ljpme_spreader.limits.toml"
 design = "designs/ljpme_spreader.json"
 related_clocks = [["core_clk", "axi_clk"]]
 
+[files]
+synth = "build/syn/ljpme_spreader/ljpme_spreader.v"
+def = "build/ljpme_spreader/6_final.def"
+gds = "build/ljpme_spreader/6_final.gds"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
@@ -9,3 +14,21 @@ model = ["tb/models/fakeram_256x128.sv"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.sv"]
+
+# The partition has no LEF or Liberty until its own layout is routed, so paths into it are not yet timed here.
+[[macro]]
+name = "ljpme_partition"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ljpme_spreader.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ljpme_spreader.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the RTL ties the scan outputs low, and the layout swaps in scan flops and stitches the chains after placement"
