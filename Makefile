@@ -175,11 +175,73 @@ $(TOP_DIR)/$(TOP)_placed.png: $(TOP_DIR)/3_place.odb flow/common/picture.tcl
 
 picture-top: $(TOP_DIR)/$(TOP)_placed.png
 
-# flow in continuous integration: the partition through placement, with its checks
+# continuous integration
+# Keep going after a failed step, so that one run reports every failure.
+CI_DIR = $(BUILD)/ci
+CI_CORES = 8
+
+ci:
+	@$(MAKE) --no-print-directory -k ci-function ci-model ci-flow eq-partition ci-early ci-targets ci-targets-fault
+
+# bench and mutants of both levels
+# The partition is tested where it stands, by the top's bench, whose runs its mutant check repeats unchanged first.
+ci-function:
+	@echo "ci: bench and mutants of $(TOP)"
+	@signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(CI_DIR)/signoff/$(TOP)
+	@echo "ci: mutants of $(PART)"
+	@signoff run signoff/$(PART).toml --only lock,design,mutants -j $(CI_CORES) --out $(CI_DIR)/signoff/$(PART)
+
+ci-model:
+	@echo "ci: hand-worked cases of the reference model"
+	@python3 model/check_cases.py
+
+# the partition through placement, with its checks
 ci-flow: place-partition
 	@cat $(PART_DIR)/reports/3_place.summary.rpt
 
-ci: ci-flow eq-partition
+# early sign-off: the partition as placed, the top as synthesized
+ci-early: place-partition synth-top
+	@echo "ci: early sign-off of $(PART)"
+	@signoff run signoff/$(PART).toml --early $(PART_DIR)/3_place.def -j $(CI_CORES) --out $(CI_DIR)/early/$(PART)
+	@echo "ci: early sign-off of $(TOP)"
+	@signoff run signoff/$(TOP).toml --early $(TOP_NETLIST) -j $(CI_CORES) --out $(CI_DIR)/early/$(TOP)
+
+# floorplan and scan targets of the placed partition
+TARGET_CHECK = NETLIST=$(PART_NETLIST) TARGETS_FILE=flow/$(PART)/targets.tcl ADDITIONAL_LEFS='$(SRAM_LEF)' \
+  $(VIEWER) scripts/check_targets.tcl
+
+ci-targets: place-partition
+	@mkdir -p $(CI_DIR)
+	@DEF_FILE=$(PART_DIR)/3_place.def SETTINGS_FILE=flow/$(PART)/setup.tcl $(TARGET_CHECK) > $(CI_DIR)/targets.log 2>&1; \
+	  status=$$?; grep -i "^targets:\|error" $(CI_DIR)/targets.log; exit $$status
+
+# Feed the check broken copies, each made by one edit, and pass only if the expected target fails on each.
+FAULT_DIR = $(CI_DIR)/faults
+SRAM_FLIP = '0,/(fakeram_256x128 \+ [A-Z]+ \( [0-9]+ [0-9]+ \)) FN ;/s//\1 N ;/'
+LAYER_RAISE = 's/^set signal_layers (M[0-9])-M5$$/set signal_layers \1-M6/'
+SCAN_CUT = '0,/\( [^ ]+ SI \) /s///'
+
+define target_fault
+	@echo "ci: target check on a copy with $(1)"
+	@mkdir -p $(FAULT_DIR)/$(2)
+	@sed -E $(3) $(4) > $(FAULT_DIR)/$(2)/$(notdir $(4))
+	@! cmp -s $(4) $(FAULT_DIR)/$(2)/$(notdir $(4)) || { echo "ci: the edit for $(1) changed nothing"; exit 1; }
+	@if $(5) $(TARGET_CHECK) > $(FAULT_DIR)/$(2)/check.log 2>&1; then echo "ci: the target check passed $(1)"; exit 1; fi
+	@grep "^targets: .*FAIL$$" $(FAULT_DIR)/$(2)/check.log || true
+	@grep -q "^targets: $(6).*FAIL$$" $(FAULT_DIR)/$(2)/check.log \
+	  || { echo "ci: no failure of '$(6)' with $(1)"; tail -5 $(FAULT_DIR)/$(2)/check.log; exit 1; }
+	@echo "ci: '$(6)' caught $(1)"
+endef
+
+ci-targets-fault: place-partition
+	$(call target_fault,one SRAM flipped,sram_flip,$(SRAM_FLIP),$(PART_DIR)/3_place.def,\
+	  DEF_FILE=$(FAULT_DIR)/sram_flip/3_place.def SETTINGS_FILE=flow/$(PART)/setup.tcl,SRAM pins face)
+	$(call target_fault,a signal layer above M5,layer_raise,$(LAYER_RAISE),flow/$(PART)/setup.tcl,\
+	  DEF_FILE=$(PART_DIR)/3_place.def SETTINGS_FILE=$(FAULT_DIR)/layer_raise/setup.tcl,routing layers in the settings)
+	$(call target_fault,one scan input cut,scan_cut,$(SCAN_CUT),$(PART_DIR)/3_place.def,\
+	  DEF_FILE=$(FAULT_DIR)/scan_cut/3_place.def SETTINGS_FILE=flow/$(PART)/setup.tcl,scan chains)
+
+.PHONY: ci-function ci-model ci-early ci-targets ci-targets-fault
 
 # equivalence of the placed partition netlist with the RTL
 eq-partition: place-partition
