@@ -71,6 +71,7 @@
       "+test=random +seed=2 +verilator+error+limit+100",
       "+test=random +seed=3 +verilator+rand+reset+2 +verilator+seed+3 +verilator+error+limit+100",
       "+test=hazard +verilator+error+limit+100",
+      "+test=weights +verilator+error+limit+100",
       "+test=saturation +verilator+error+limit+100",
       "+test=range +verilator+error+limit+100",
       "+test=axi +verilator+error+limit+100",
