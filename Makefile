@@ -175,6 +175,13 @@ $(TOP_DIR)/$(TOP)_placed.png: $(TOP_DIR)/3_place.odb flow/common/picture.tcl
 
 picture-top: $(TOP_DIR)/$(TOP)_placed.png
 
+# the README's picture, generated from the placed top by this rule
+doc/layout.png: $(TOP_DIR)/3_place.odb flow/common/picture.tcl
+	DEF_FILE=$(TOP_DIR)/3_place.def IMAGE_FILE=$@ PICTURE_RESOLUTION=0.6 ADDITIONAL_LEFS='$(SRAM_LEF) $(REGFILE_LEF) $(PART_LEF)' \
+	  $(VIEWER) flow/common/picture.tcl > $(TOP_DIR)/logs/readme_picture.log
+
+readme-picture: doc/layout.png
+
 # continuous integration
 # Keep going after a failed step, so that one run reports every failure.
 CI_DIR = $(BUILD)/ci

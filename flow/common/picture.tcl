@@ -14,5 +14,10 @@ foreach net [[ord::get_db_block] getNets] {
     }
   }
 }
-save_image -resolution 0.2 $::env(IMAGE_FILE)
+# write the picture, at 0.2 um a pixel unless the caller asks for another scale
+set resolution 0.2
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+  set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution $::env(IMAGE_FILE)
 puts "picture: $::env(IMAGE_FILE)"
