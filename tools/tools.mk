@@ -6,6 +6,10 @@ REFERENCE = gatesyn ref
 LAYOUT = laypnr -exit -no_splash -threads $(NUM_CORES)
 EQUIVALENCE = tools/equivalence.sh
 
+# steps of the layout flow that only laypnr has, sourced by the stage scripts
+LAYOUT_HOOKS = tools/layout_hooks.tcl
+export LAYOUT_HOOKS
+
 # pictures, by the open layout tool from DEF
 VIEWER = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads $(NUM_CORES)
 
