@@ -124,9 +124,40 @@ FF_LIBS = $(call kit_libs,FF)
 PART_CORNER_ENV = $(PART_ENV) LIB_FILES= CORNERS='ss ff' \
   LIB_FILES_SS='$(SS_LIBS) $(SRAM_LIB)' LIB_FILES_FF='$(FF_LIBS) $(SRAM_LIB)'
 
-$(eval $(call layout_stage,$(PART_DIR),$(PART),4_cts,$(PART_DIR)/3_place.odb $(PART_SDC),clock,PART_CORNER_ENV))
+$(eval $(call layout_stage,$(PART_DIR),$(PART),4_cts,$(PART_DIR)/3_place.odb $(PART_SDC) $(LAYOUT_HOOKS),clock,PART_CORNER_ENV))
+
+$(eval $(call layout_stage,$(PART_DIR),$(PART),5_route,$(PART_DIR)/4_cts.odb $(PART_SDC) $(LAYOUT_HOOKS),route,PART_CORNER_ENV))
+
+$(eval $(call layout_stage,$(PART_DIR),$(PART),6_final,$(PART_DIR)/5_route.odb $(PART_SDC) $(LAYOUT_HOOKS),finish,PART_CORNER_ENV))
+
+$(PART_DIR)/6_final.gds: $(PART_DIR)/6_final.odb
 
 cts-partition: $(PART_DIR)/4_cts.odb
+route-partition: $(PART_DIR)/5_route.odb
+finish-partition: $(PART_DIR)/6_final.odb
+gds-partition: $(PART_DIR)/6_final.gds
+
+# views of the routed partition, one corner a session
+PART_VIEW_DIR = $(PART_DIR)/views
+PART_VIEW_ENV = $(PART_ENV) LIB_FILES= LIB_FILES_SS='$(SS_LIBS) $(SRAM_LIB)' LIB_FILES_TT='$(TT_LIBS) $(SRAM_LIB)' \
+  LIB_FILES_FF='$(FF_LIBS) $(SRAM_LIB)' VIEW_DB=$(PART_DIR)/6_final.odb VIEW_SPEF=$(PART_DIR)/6_final.spef \
+  VIEW_SDC=$(PART_DIR)/abstract.sdc VIEW_DIR=$(PART_VIEW_DIR)
+
+$(PART_VIEW_DIR)/$(PART)_%.lib: $(PART_DIR)/6_final.odb $(PART_DIR)/abstract.sdc flow/common/views.tcl
+	@mkdir -p $(PART_VIEW_DIR) $(PART_DIR)/logs
+	@echo "views: $(PART) $*"
+	@$(PART_VIEW_ENV) CORNERS=$* $(LAYOUT) -log $(PART_DIR)/logs/views_$*.log flow/common/views.tcl > /dev/null \
+	  || { tail -20 $(PART_DIR)/logs/views_$*.log; exit 1; }
+
+$(PART_VIEW_DIR)/$(PART).lef: $(PART_VIEW_DIR)/$(PART)_ss.lib
+
+views-partition: $(PART_VIEW_DIR)/$(PART).lef $(foreach corner,ss tt ff,$(PART_VIEW_DIR)/$(PART)_$(corner).lib)
+
+$(PART_DIR)/$(PART)_routed.png: $(PART_DIR)/6_final.odb flow/common/picture.tcl
+	DEF_FILE=$(PART_DIR)/6_final.def IMAGE_FILE=$@ ADDITIONAL_LEFS='$(SRAM_LEF)' $(VIEWER) flow/common/picture.tcl \
+	  > $(PART_DIR)/logs/picture_routed.log
+
+picture-routed-partition: $(PART_DIR)/$(PART)_routed.png
 
 # partition views from the placed partition, one corner a session
 # The model's SDC leaves out the driving cells, which the model would otherwise count into every arc.
@@ -162,6 +193,63 @@ $(eval $(call layout_stage,$(TOP_DIR),$(TOP),3_place,$(TOP_DIR)/2_power.odb $(TO
 floorplan-top: $(TOP_DIR)/1_floorplan.odb
 power-top: $(TOP_DIR)/2_power.odb
 place-top: $(TOP_DIR)/3_place.odb
+
+# partition views from its clock tree, one corner a session, for the top's clock tree, routing and finish
+# The placed partition's views give the clock pin the whole unbuffered clock net (336 fF) and no tree inside, which
+# leaves the H-tree nothing to balance against. These take whatever clock tree database the partition has, without
+# rebuilding it, until its routed views exist.
+TOP_VIEW_DIR = $(TOP_DIR)/views
+PART_TREE_DB ?= $(PART_DIR)/4_cts.odb
+PART_CLOCK_REPORT ?= $(PART_DIR)/reports/4_cts.clock.rpt
+TOP_PART_LIB_SS ?= $(TOP_VIEW_DIR)/$(PART)_ss.lib
+TOP_PART_LIB_FF ?= $(TOP_VIEW_DIR)/$(PART)_ff.lib
+
+# the routed partition's views and layout, once they exist
+PART_ROUTED_VIEWS = $(PART_DIR)/views
+ifneq ($(wildcard $(PART_ROUTED_VIEWS)/$(PART)_ss.lib $(PART_ROUTED_VIEWS)/$(PART)_ff.lib),)
+  TOP_PART_LIB_SS = $(PART_ROUTED_VIEWS)/$(PART)_ss.lib
+  TOP_PART_LIB_FF = $(PART_ROUTED_VIEWS)/$(PART)_ff.lib
+  PART_CLOCK_REPORT = $(PART_DIR)/reports/6_final.clock.rpt
+endif
+PART_GDS = $(PART_DIR)/6_final.gds
+
+$(TOP_VIEW_DIR)/views.sha: FORCE
+	$(call stamp,$(PART_TREE_DB) $(PART_CLOCK_REPORT) $(PART_DIR)/abstract.sdc flow/$(TOP)/partition_views.tcl,$(PART_ENV))
+
+$(TOP_VIEW_DIR)/$(PART)_ss.lib: $(TOP_VIEW_DIR)/views.sha
+	@echo "layout: $(PART) slow view from its clock tree"
+	@mkdir -p $(TOP_DIR)/logs
+	@$(PART_ENV) PARTITION_DB=$(PART_TREE_DB) ABSTRACT_SDC=$(PART_DIR)/abstract.sdc CORNER=ss VIEW_DIR=$(TOP_VIEW_DIR) \
+	  $(LAYOUT) -log $(TOP_DIR)/logs/views_ss.log flow/$(TOP)/partition_views.tcl > /dev/null \
+	  || { tail -20 $(TOP_DIR)/logs/views_ss.log; exit 1; }
+
+$(TOP_VIEW_DIR)/$(PART)_ff.lib: $(TOP_VIEW_DIR)/views.sha
+	@echo "layout: $(PART) fast view from its clock tree"
+	@mkdir -p $(TOP_DIR)/logs
+	@$(PART_ENV) LIB_FILES='$(FF_LIBS) $(SRAM_LIB)' PARTITION_DB=$(PART_TREE_DB) ABSTRACT_SDC=$(PART_DIR)/abstract.sdc \
+	  CORNER=ff VIEW_DIR=$(TOP_VIEW_DIR) $(LAYOUT) -log $(TOP_DIR)/logs/views_ff.log flow/$(TOP)/partition_views.tcl \
+	  > /dev/null || { tail -20 $(TOP_DIR)/logs/views_ff.log; exit 1; }
+
+views-top: $(TOP_PART_LIB_SS) $(TOP_PART_LIB_FF)
+
+# top clock tree, routing and finish, timed in both modes at the slow and fast corners
+TOP_SHIFT_SDC = constraints/ljpme_spreader.shift.sdc
+TOP_CORNER_ENV = $(TOP_ENV) LIB_FILES= SDC_FUNC=$(TOP_SDC) SDC_SHIFT=$(TOP_SHIFT_SDC) \
+  LIB_FILES_SS='$(SS_LIBS) $(SRAM_LIB) $(REGFILE_LIB) $(TOP_PART_LIB_SS)' \
+  LIB_FILES_FF='$(FF_LIBS) $(SRAM_LIB) $(REGFILE_LIB) $(TOP_PART_LIB_FF)' \
+  PART_CLOCK_REPORT=$(PART_CLOCK_REPORT) PART_GDS=$(PART_GDS)
+TOP_LATE_INPUTS = $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_PART_LIB_SS) $(TOP_PART_LIB_FF) $(PART_CLOCK_REPORT) \
+  flow/$(TOP)/timing.tcl $(LAYOUT_HOOKS)
+
+$(eval $(call layout_stage,$(TOP_DIR),$(TOP),4_cts,$(TOP_DIR)/3_place.odb $(TOP_LATE_INPUTS) flow/$(TOP)/htree.tcl,clock,TOP_CORNER_ENV))
+$(eval $(call layout_stage,$(TOP_DIR),$(TOP),5_route,$(TOP_DIR)/4_cts.odb $(TOP_LATE_INPUTS),route,TOP_CORNER_ENV))
+$(eval $(call layout_stage,$(TOP_DIR),$(TOP),6_final,$(TOP_DIR)/5_route.odb $(TOP_LATE_INPUTS),finish,TOP_CORNER_ENV))
+
+cts-top: $(TOP_DIR)/4_cts.odb
+route-top: $(TOP_DIR)/5_route.odb
+finish-top: $(TOP_DIR)/6_final.odb
+
+.PHONY: views-top cts-top route-top finish-top
 
 # pictures from DEF
 $(PART_DIR)/$(PART)_placed.png: $(PART_DIR)/3_place.odb flow/common/picture.tcl
@@ -278,7 +366,7 @@ clean-partition:
 
 FORCE:
 
-.PHONY: FORCE cts-partition synth-partition synth-top abstract-partition floorplan-top power-top place-top picture-top floorplan-partition power-partition place-partition picture-partition \
+.PHONY: FORCE cts-partition route-partition finish-partition gds-partition views-partition picture-routed-partition synth-partition synth-top abstract-partition floorplan-top power-top place-top picture-top floorplan-partition power-partition place-partition picture-partition \
   ci ci-flow eq-partition count clean-partition run-partition run-top
 
 # run a script of your own on a level's layout, as in make run-top SCRIPT=paths.tcl

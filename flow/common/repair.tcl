@@ -10,51 +10,29 @@ proc relax_scan_setup {inputs outputs} {
   set_multicycle_path -hold 1 -to [get_ports $outputs]
 }
 
-# Repair hold at every corner, with the delay cells free for it alone, and list the cells that it adds
-proc repair_hold {stage margin} {
-  set before [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set before [$inst getName] 1
-  }
+# Repair hold at every corner, with the delay cells free for it alone
+proc repair_hold {margin} {
   set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
   unset_dont_use $delay_cells
   repair_timing -hold -hold_margin $margin
   set_dont_use $delay_cells
-
-  set list [open $::env(REPORTS_DIR)/$stage.hold_cells.txt w]
-  set count 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![dict exists $before [$inst getName]]} {
-      puts $list "[$inst getName] [[$inst getMaster] getName]"
-      incr count
-    }
-  }
-  close $list
-  puts "repair: $count cells added for hold"
 }
 
-# Area of the hold cells that the given stages added and that still stand, against the standard-cell area
-proc report_hold_cells {stage stages} {
+# Area of the hold cells, which repair names hold<N>, against the standard-cell area
+proc report_hold_cells {stage} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set hold_area 0.0
   set count 0
-  foreach added $stages {
-    set channel [open $::env(REPORTS_DIR)/$added.hold_cells.txt]
-    foreach line [split [read $channel] "\n"] {
-      set name [lindex $line 0]
-      if {$name eq ""} {
-        continue
-      }
-      set inst [$block findInst $name]
-      if {$inst eq "NULL"} {
-        continue
-      }
-      set master [$inst getMaster]
-      set hold_area [expr {$hold_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-      incr count
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    if {![regexp {^hold[0-9]+$} [$inst getName]]} {
+      continue
     }
-    close $channel
+    set master [$inst getMaster]
+    set hold_area [expr {$hold_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    dict incr masters [$master getName]
+    incr count
   }
   set standard_area [dict get [area_figures] standard_area]
   set share [expr {100.0 * $hold_area / $standard_area}]
@@ -62,6 +40,15 @@ proc report_hold_cells {stage stages} {
   puts $summary "hold_cells $count"
   puts $summary [format "hold_cell_area_um2 %.1f" $hold_area]
   puts $summary [format "hold_cell_share_pct %.1f" $share]
+  dict for {name number} $masters {
+    puts $summary "hold_cells_$name $number"
+  }
   close $summary
   puts [format "%s %s: %d hold cells, %.1f um2, %.1f%% of standard-cell area" $::env(DESIGN_NAME) $stage $count $hold_area $share]
+}
+
+# Worst hold slack at the given pins in one scene
+proc worst_hold_to {pins scene} {
+  set paths [find_timing_paths -path_delay min -to $pins -scene $scene]
+  return [get_property [lindex $paths 0] slack]
 }

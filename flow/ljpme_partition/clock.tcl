@@ -4,6 +4,7 @@ source flow/ljpme_partition/setup.tcl
 source flow/common/corners.tcl
 source flow/common/clock_tree.tcl
 source flow/common/repair.tcl
+source $::env(LAYOUT_HOOKS)
 read_corner_libraries
 read_db $::env(RESULTS_DIR)/3_place.odb
 set_layer_parasitics
@@ -21,11 +22,11 @@ set srams [detach_macro_clocks $sram_master clk]
 
 # build the tree
 set clock_max_skew 60
-clock_tree_synthesis -max_skew $clock_max_skew
+build_clock_tree $clock_max_skew
 
 # even out the tree as the timer sees it
 estimate_parasitics -placement
-repair_clock_tree -max_skew $clock_max_skew
+balance_clock_tree $clock_max_skew
 
 # hang the SRAMs on the register tree, ahead of the registers
 # An SRAM that is clocked early leaves its inputs hold margin and its read path time, at the cost of setup
@@ -34,7 +35,7 @@ set sram_clock_lead 30
 attach_macro_clocks $srams clk $clock_port ff $sram_clock_lead BUFx12f_ASAP7_75t_R
 detailed_placement
 estimate_parasitics -placement
-repair_clock_tree -max_skew $clock_max_skew
+balance_clock_tree $clock_max_skew
 
 # time the ports against the built tree
 set ::clock_tree_built 1
@@ -46,7 +47,7 @@ report_clock_tree 4_cts_tree {ss ff} $sram_master clk
 # repair setup, then hold at both corners
 repair_timing -setup
 set hold_margin 10
-repair_hold 4_cts $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 global_connect
@@ -54,7 +55,7 @@ global_connect
 estimate_parasitics -placement
 report_stage 4_cts
 report_clock_tree 4_cts {ss ff} $sram_master clk
-report_hold_cells 4_cts 4_cts
+report_hold_cells 4_cts
 check_macros {R0 MY}
 check_supplies {VDD VSS}
 
