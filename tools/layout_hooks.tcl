@@ -16,9 +16,9 @@ proc repair_routed {rules hold_margin} {
     -hold_args [list -hold_margin $hold_margin]
 }
 
-# Count the routing violations with the router's own checker, and list them in the report
-proc count_route_violations {report} {
-  return [detailed_route -check_only -output_drc $report]
+# Check the routing with the router's own checker, which lists the violations in the report
+proc check_routes {report} {
+  detailed_route -check_only -output_drc $report
 }
 
 # Stream the layout, with the cell layouts copied in, and cells without a layout allowed by pattern
