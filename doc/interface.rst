@@ -110,11 +110,11 @@ bits 1:0 are ignored. The response is OKAY (0) for a mapped address and DECERR
 
 The slave handles one write and one read at a time. The write address and data
 may come in either order or together. ``axi_awready`` and ``axi_wready`` fall
-when the address or data is taken and rise again in the cycle after the write's
-response is raised, so the next write's address and data can be taken while that
-response waits. The next write acts only after the response has been taken.
-``axi_arready`` stays low until the read data has been taken. A read returns the register as it stands in the cycle after
-its address handshake.
+when the address or data is taken and rise again in the cycle in which the
+write's response is raised, so the next write's address and data can be taken
+while that response waits. The next write acts only after the response has been
+taken. ``axi_arready`` stays low until the read data has been taken. A read
+returns the register as it stands in the cycle after its address handshake.
 
 Writes that reach into the core domain (``FRAME_ATOMS``, ``SAT_FLAGS``,
 ``RANGE_ERRORS`` with bit 31 set, ``TABLE_CMD``) are answered after the core has
