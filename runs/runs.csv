@@ -14,3 +14,11 @@ p09,ljpme_partition,place,7.9,0.0,-42.9,311,,4898.3,54.9,SRAM pins moved onto th
 t04,ljpme_spreader,place,-106.1,-7769.6,-5.5,2,,4124.2,87.4,table and FIFO pins on the M4 tracks, views of p09; -86.2 ps and -816.9 ps without scan inputs
 p10,ljpme_partition,place,-38.4,-3249.8,-43.6,1430,,5044.9,55.2,done countdown one cycle shorter; -38.4 ps and -1046.7 ps without scan inputs
 t05,ljpme_spreader,place,-186.9,-5196.5,-3.3,7,,4310.3,87.6,weight generator rebalanced over its four stages; -5.8 ps and -5.8 ps without scan inputs
+p10,ljpme_partition,cts,0.2,0.0,-11.0,,,,55.7,first tree; SRAM clocks on the nearest leaf nets; skew 56 ps at SS; 1499 hold cells (2.5%)
+p11,ljpme_partition,cts,2.3,0.0,5.3,,,,56.3,clock gates moved to their registers; SRAM lead set at SS; skew 76 ps; 3512 hold cells (5.5%)
+p12,ljpme_partition,cts,13.4,0.0,10.0,,,,55.7,tree evened out by the timer; SRAM lead set at FF; skew 76 ps; 1478 hold cells (2.4%)
+p13,ljpme_partition,cts,6.9,0.0,10.1,,,5155.2,55.6,tree evened out again after the SRAMs were hung; skew 41 ps SS and 32 ps FF; 1333 hold cells (2.3%)
+p14,ljpme_partition,global_route,-110.0,-467.7,8.5,2317,,,56.2,one repair then a full reroute at 0.25 adjustment; overflow counted against the adjusted capacity
+p15,ljpme_partition,global_route,-36.3,-177.9,10.8,886,,,56.4,three repair rounds with incremental reroutes at 0.25 adjustment; overflow counted against the adjusted capacity
+p16,ljpme_partition,global_route,-3.8,-3.9,10.8,0,,5315.9,56.1,three repair rounds at 0.12 adjustment; 110 tracks over the adjusted capacity all on free tracks
+p16,ljpme_partition,final,12.1,0.0,11.5,,0,5316.9,56.1,routed M2 to M5 and filled; hold 26.5 ps SS and 11.5 ps FF; 2535 hold cells (3.6%); SLVT 20.3%
