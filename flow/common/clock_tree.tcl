@@ -143,7 +143,7 @@ proc attach_macro_clocks {insts pin port scene lead buffer_master} {
     set y [expr {$pin_y - 2 * [$master getHeight]}]
 
     set name [string map {\\ {} [ _ ] _ . _} [$inst getName]]_clock
-    set buffer [odb::dbInst_create $block $master $name]
+    set buffer [odb::dbInst_create $block $master ${name}_buffer]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     set net [odb::dbNet_create $block $name]
