@@ -32,3 +32,24 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the RTL ties the scan outputs low, and the layout swaps in scan flops and stitches the chains after placement"
+
+# Each fault removes the fix of one review finding, and must fail the bench or its goals.
+[[fault]]
+patch = "tests/faults/no_bank_clear.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/writes_during_core_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/out_of_range_dropped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/shallow_skid.patch"
+fails = "goals"
+
+[[fault]]
+patch = "tests/faults/odd_atom_slot.patch"
+fails = "bench"
