@@ -206,7 +206,7 @@ TOP_PART_LIB_FF ?= $(TOP_VIEW_DIR)/$(PART)_ff.lib
 
 # the routed partition's views and layout, once they exist
 PART_ROUTED_VIEWS = $(PART_DIR)/views
-ifneq ($(wildcard $(PART_ROUTED_VIEWS)/$(PART)_ss.lib $(PART_ROUTED_VIEWS)/$(PART)_ff.lib),)
+ifeq ($(words $(wildcard $(PART_ROUTED_VIEWS)/$(PART)_ss.lib $(PART_ROUTED_VIEWS)/$(PART)_ff.lib)),2)
   TOP_PART_LIB_SS = $(PART_ROUTED_VIEWS)/$(PART)_ss.lib
   TOP_PART_LIB_FF = $(PART_ROUTED_VIEWS)/$(PART)_ff.lib
   PART_CLOCK_REPORT = $(PART_DIR)/reports/6_final.clock.rpt

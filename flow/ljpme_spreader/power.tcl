@@ -9,6 +9,28 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# centre the bump array on the die
+# Each rail's bumps stand one bump pitch apart in x and y, and the VSS bumps sit in the middle of the VDD squares.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width [expr {double([$die dx]) / $dbu}]
+set die_height [expr {double([$die dy]) / $dbu}]
+set bump_columns [expr {int(($die_width - $bump_size) / $bump_pitch) + 1}]
+set bump_rows [expr {int(($die_height - $bump_size) / $bump_pitch) + 1}]
+set bump_x0 [expr {round(($die_width - ($bump_columns - 1) * $bump_pitch) / 2 / 0.004) * 0.004}]
+set bump_y0 [expr {round(($die_height - ($bump_rows - 1) * $bump_pitch) / 2 / 0.004) * 0.004}]
+
+# Three strap pairs to a bump pitch put a VDD strap under every VDD bump and a VSS strap under every VSS bump.
+set top_strap_pitch [expr {$bump_pitch / 3}]
+proc strap_offset {bump_origin core_origin pitch} {
+  set offset [expr {fmod($bump_origin - $core_origin, $pitch)}]
+  return [expr {$offset < 0 ? $offset + $pitch : $offset}]
+}
+set m9_offset [strap_offset $bump_x0 [expr {double([$core xMin]) / $dbu}] $top_strap_pitch]
+set m8_offset [strap_offset $bump_y0 [expr {double([$core yMin]) / $dbu}] $top_strap_pitch]
+
 # rails on M1 and M2, M5 straps over the strips, M6 and M7 down to the partitions, M8 and M9 from the bumps
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
@@ -16,8 +38,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 4.32 -offset 1.08
 add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 8.64 -offset 2.16
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.88 -offset 2.72
-add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width $top_strap_width -pitch $top_strap_pitch -offset $m8_offset -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width $top_strap_width -pitch $top_strap_pitch -offset $m9_offset -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -38,8 +60,6 @@ define_pdn_grid -name memories -macro -cells [list $table_master $fifo_master] -
 add_pdn_connect -grid memories -layers {M4 M5}
 
 # leave the H-tree's tracks free: M6 along the channel between the rows, M7 down the middle of each column
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set partition_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $partition_master} {
@@ -49,7 +69,6 @@ foreach inst [$block getInsts] {
 }
 set south_top [tcl::mathfunc::min {*}[lmap box $partition_boxes {lindex $box 3}]]
 set north_bottom [tcl::mathfunc::max {*}[lmap box $partition_boxes {lindex $box 1}]]
-set die [$block getDieArea]
 set tree_gap [expr {round($htree_gap * $dbu)}]
 set keepouts {}
 lappend keepouts [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M6] \
@@ -66,6 +85,65 @@ pdngen
 foreach keepout $keepouts {
   odb::dbObstruction_destroy $keepout
 }
+
+# list the bumps, and check that each stands on an M9 strap of its own rail
+set bumps {}
+for {set column 0} {$column < $bump_columns} {incr column} {
+  for {set row 0} {$row < $bump_rows} {incr row} {
+    set x [expr {$bump_x0 + $column * $bump_pitch}]
+    set y [expr {$bump_y0 + $row * $bump_pitch}]
+    lappend bumps [list VDD $x $y]
+    set x [expr {$x + $bump_pitch / 2}]
+    set y [expr {$y + $bump_pitch / 2}]
+    if {$x < $die_width - $bump_size / 2 && $y < $die_height - $bump_size / 2} {
+      lappend bumps [list VSS $x $y]
+    }
+  }
+}
+set top_layer [[ord::get_db_tech] findLayer $supply_pin_layer]
+foreach bump $bumps {
+  lassign $bump net x y
+  set px [expr {round($x * $dbu)}]
+  set py [expr {round($y * $dbu)}]
+  set found 0
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [$wire getTechLayer] eq $top_layer && [$wire xMin] <= $px && $px <= [$wire xMax] \
+          && [$wire yMin] <= $py && $py <= [$wire yMax]} {
+        set found 1
+      }
+    }
+  }
+  if {!$found} {
+    error "power: the $net bump at ($x, $y) stands on no $supply_pin_layer strap of its rail"
+  }
+}
+
+# write the bumps as sources: one per bump for the grid analysis, and points along the strap under each pad for sign-off
+set channel [open $::env(RESULTS_DIR)/bumps.csv w]
+foreach bump $bumps {
+  puts $channel [format "%s, %.3f, %.3f, %.1f" {*}$bump $bump_size]
+}
+close $channel
+set pad_points {-6.4 -3.2 0.0 3.2 6.4}
+set channel [open $::env(RESULTS_DIR)/power_sources.toml w]
+foreach net {VDD VSS} {
+  set points {}
+  foreach bump $bumps {
+    lassign $bump bump_net x y
+    if {$bump_net ne $net} {
+      continue
+    }
+    foreach step $pad_points {
+      lappend points [format {["%s", %.3f, %.3f]} $supply_pin_layer $x [expr {$y + $step}]]
+    }
+  }
+  puts $channel "sources.$net = \[[join $points {, }]\]"
+}
+close $channel
+set counts [lmap net {VDD VSS} {llength [lsearch -all -index 0 $bumps $net]}]
+puts [format "power: %d VDD and %d VSS bumps at a pitch of %.1f um, straps on M8 and M9 every %.1f um" \
+  {*}$counts $bump_pitch $top_strap_pitch]
 
 report_stage 2_power 0
 save_stage 2_power

@@ -28,6 +28,8 @@ set macro_halo 2.0
 
 # routing and pins
 set signal_layers M2-M7
+set clock_layers M4-M7
+set htree_layers M6-M7
 set routing_adjustment 0.25
 set edge_pin_layer M4
 set north_pin_layer M5
@@ -38,6 +40,12 @@ set clock_port core_clk
 # power
 set supply_pin_layer M9
 set htree_gap 4.0
+
+# Bumps of one rail stand 43.2 um apart, under the 50 um at which a 16 um pad on the M9 straps kept the top's
+# drop near 1.3% at 1.6 W/mm2, and the two rails' bumps interleave at 30.5 um, within reach of a micro-bump process.
+set bump_pitch 43.2
+set bump_size 16.0
+set top_strap_width 1.6
 
 # scan
 set scan_chains 4

@@ -1,0 +1,124 @@
+# Top clock tree
+
+source flow/ljpme_spreader/setup.tcl
+source flow/ljpme_spreader/timing.tcl
+source $::env(LAYOUT_HOOKS)
+read_corner_views
+read_db $::env(RESULTS_DIR)/3_place.odb
+set_layer_parasitics
+
+# Make the estimates foretell extraction. With the platform's layer values alone the strips' trees read 50 ps
+# slower at global route than once routed, and were balanced on that.
+estimate_as_extracted $::env(PLATFORM_DIR)/rcx_patterns.rules
+read_modes
+
+# build the H-tree, and hang the strips' sinks on their taps
+source flow/ljpme_spreader/htree.tcl
+detailed_placement
+
+# build the strips' trees below their taps, and the AXI tree, with the gated branches listed too
+set tree_nets [concat [lmap net [dict values $tap_nets] {$net getName}] [[[$block findBTerm axi_clk] getNet] getName]]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+clock_tree_synthesis -clk_nets $tree_nets
+in_every_mode {set_propagated_clock [all_clocks]}
+detailed_placement
+
+# Delay a tree by a chain of buffers in front of its root's input pin, until the mean arrival at its registers has
+# grown by a given gap at the slow corner
+# Each buffer of the chain drives only the next, so the steps stay small and the root keeps driving its own net.
+proc delay_tree {pin_name pins gap} {
+  set start [lindex [arrival_figures func_ss $pins] 0]
+  set inst [[ord::get_db_block] findInst [file dirname $pin_name]]
+  lassign [$inst getLocation] x y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  set name [string map {/ _} $pin_name]_delay
+  set added 0.0
+  set step 0.0
+  set count 0
+  while {$gap - $added > $step / 2} {
+    incr count
+    insert_buffer -buffer_cell $::delay_buffer -load_pins [get_pins $pin_name] -location $location \
+      -buffer_name $name -net_name $name
+    estimate_parasitics -placement
+    set previous $added
+    set added [expr {[lindex [arrival_figures func_ss $pins] 0] - $start}]
+    set step [expr {$added - $previous}]
+    if {$step <= 0} {
+      error "clock: a delay buffer in front of $pin_name added no delay"
+    }
+  }
+  puts [format "clock: %d delay buffers in front of %s add %.1f ps for a gap of %.1f ps at ss" $count $pin_name \
+    $added $gap]
+  return $added
+}
+
+# judge the gaps on global routes, which come nearer the routed wires than the placement estimates do
+set delay_buffer BUFx4_ASAP7_75t_R
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+global_route -allow_congestion
+estimate_parasitics -global_routing
+measure_htree $partition_clock_pins
+lassign [dict get $partition_insertion ss] insertion
+set taps [dict values [dict get $htree_arrivals ss]]
+set partition_mean [expr {([tcl::mathop::+ {*}[lmap arrival $taps {lindex $arrival 0}]] \
+  + [tcl::mathop::+ {*}[lmap arrival $taps {lindex $arrival 1}]]) / 2 / [llength $taps] + $insertion}]
+set gaps [dict create]
+foreach net [lmap net [dict values $tap_nets] {$net getName}] {
+  dict set gaps $net [expr {$partition_mean - [lindex [arrival_figures func_ss [tree_register_pins $net]] 0]}]
+}
+set west_pins [strip_register_pins core_clk west $root_x]
+set axi_pins [strip_register_pins axi_clk all $root_x]
+set west_mean [lindex [arrival_figures func_ss $west_pins] 0]
+set axi_mean [lindex [arrival_figures func_ss $axi_pins] 0]
+puts [format "clock: partitions' registers at %.1f ps on global routes, the gaps %s" $partition_mean \
+  [join [lmap {net gap} $gaps {format "%s %.1f ps" $net $gap}] {, }]]
+
+# balance each strip to the partitions' mean register arrival, and the AXI tree to the west strip
+# The chains hang on the feed, which is lifted out of dont_touch for them alone.
+estimate_parasitics -placement
+unset_dont_touch [get_nets htree_feed]
+set added [dict create]
+dict for {net gap} $gaps {
+  dict set added $net [delay_tree $net/A [tree_register_pins $net] $gap]
+}
+set_dont_touch [get_nets htree_feed]
+set west_mean [expr {$west_mean + [dict get $added clock_tap_west]}]
+set axi_root [lindex [lmap iterm [[[$block findBTerm axi_clk] getNet] getITerms] {$iterm getInst}] 0]
+delay_tree [$axi_root getName]/A $axi_pins [expr {$west_mean - $axi_mean}]
+detailed_placement
+
+# time the ports against the built tree
+set ::clock_tree_built 1
+read_modes
+in_every_mode {set_propagated_clock [all_clocks]}
+estimate_parasitics -placement
+measure_htree $partition_clock_pins
+report_clock_figures 4_cts_tree $root_x
+
+# repair setup in the functional mode, then hold in both modes at both corners
+# Hold is padded by 5 ps. At 10 ps the skid FIFO's scan links, which cross between clock gates, took the hold cells
+# past a tenth of the standard-cell area.
+repair_timing -setup
+set hold_margin 5
+set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $delay_cells
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_stage 4_cts
+note_stage_figure 4_cts functional_setup_ps [format %.1f [functional_setup_slack]]
+report_clock_figures 4_cts $root_x
+check_macros {R0 MY}
+check_supplies {VDD VSS}
+
+save_stage 4_cts
