@@ -25,3 +25,8 @@ proc check_routes {report} {
 proc write_layout_gds {file tech cells allow_empty} {
   write_gds -tech $tech -cells $cells -allow_empty $allow_empty $file
 }
+
+# Have the wire estimates of placement and global routing foretell extraction by the given rules
+proc estimate_as_extracted {rules} {
+  set_extraction_rules_file $rules
+}
