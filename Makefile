@@ -249,7 +249,7 @@ cts-top: $(TOP_DIR)/4_cts.odb
 route-top: $(TOP_DIR)/5_route.odb
 finish-top: $(TOP_DIR)/6_final.odb
 
-.PHONY: views-top cts-top route-top finish-top
+.PHONY: views-top cts-top route-top finish-top picture-routed-top
 
 # pictures from DEF
 $(PART_DIR)/$(PART)_placed.png: $(PART_DIR)/3_place.odb flow/common/picture.tcl
@@ -262,6 +262,19 @@ $(TOP_DIR)/$(TOP)_placed.png: $(TOP_DIR)/3_place.odb flow/common/picture.tcl
 	  $(VIEWER) flow/common/picture.tcl > $(TOP_DIR)/logs/picture.log
 
 picture-top: $(TOP_DIR)/$(TOP)_placed.png
+
+# the routed top, and its clock nets alone with the H-tree
+TOP_PICTURE_LEFS = $(SRAM_LEF) $(REGFILE_LEF) $(PART_LEF)
+
+$(TOP_DIR)/$(TOP)_routed.png: $(TOP_DIR)/6_final.odb flow/common/picture.tcl
+	DEF_FILE=$(TOP_DIR)/6_final.def IMAGE_FILE=$@ ADDITIONAL_LEFS='$(TOP_PICTURE_LEFS)' $(VIEWER) flow/common/picture.tcl \
+	  > $(TOP_DIR)/logs/picture_routed.log
+
+$(TOP_DIR)/$(TOP)_clock.png: $(TOP_DIR)/6_final.odb flow/$(TOP)/picture.tcl
+	DEF_FILE=$(TOP_DIR)/6_final.def IMAGE_FILE=$@ ADDITIONAL_LEFS='$(TOP_PICTURE_LEFS)' $(VIEWER) flow/$(TOP)/picture.tcl \
+	  > $(TOP_DIR)/logs/picture_clock.log
+
+picture-routed-top: $(TOP_DIR)/$(TOP)_routed.png $(TOP_DIR)/$(TOP)_clock.png
 
 # the README's picture, generated from the placed top by this rule
 doc/layout.png: $(TOP_DIR)/3_place.odb flow/common/picture.tcl
