@@ -22,3 +22,8 @@ p14,ljpme_partition,global_route,-110.0,-467.7,8.5,2317,,,56.2,one repair then a
 p15,ljpme_partition,global_route,-36.3,-177.9,10.8,886,,,56.4,three repair rounds with incremental reroutes at 0.25 adjustment; overflow counted against the adjusted capacity
 p16,ljpme_partition,global_route,-3.8,-3.9,10.8,0,,5315.9,56.1,three repair rounds at 0.12 adjustment; 110 tracks over the adjusted capacity all on free tracks
 p16,ljpme_partition,final,12.1,0.0,11.5,,0,5316.9,56.1,routed M2 to M5 and filled; hold 26.5 ps SS and 11.5 ps FF; 2535 hold cells (3.6%); SLVT 20.3%
+t06,ljpme_spreader,place,-362.7,-8013.3,-2.6,1,,4311.4,87.6,M8 and M9 straps every 14.4 um under a 43.2 um bump array; 16.8 ps without scan inputs
+t07,ljpme_spreader,final,31.4,0.0,13.1,0,0,,88.1,H-tree and strip trees balanced on uncalibrated global-route estimates; strips 36 ps early once routed; flat skew 91.6 ps; 8154 hold cells (10.4%); rejected
+t08,ljpme_spreader,cts,-30.0,-38.5,5.0,,,4491.3,87.8,H-tree by script; strips balanced on estimates that foretell extraction; 5.1 ps without scan ports; hold padded by 5 ps
+t08,ljpme_spreader,global_route,-13.8,-13.8,8.7,0,,4651.3,87.9,10.1 ps without scan ports; 7 tracks over the adjusted capacity all on free tracks
+t08,ljpme_spreader,final,0.2,0.0,4.4,0,0,4651.3,87.9,routed M2 to M7 on the routed partition views; 18.7 ps without scan ports; tap spread 0.5 ps SS; flat skew 40.5 ps SS; 3616 hold cells (4.8%)
