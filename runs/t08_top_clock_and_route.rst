@@ -62,9 +62,9 @@ Results
 =============================  ==========  ==========  ==========
 Figure                         t07         t08 SS      t08 FF
 =============================  ==========  ==========  ==========
-Tap spread, ps                 0.6         0.5         0.3
+Tap spread, ps                 1.3         0.5         0.3
 Port to partition pin, ps      182         182         114
-Port to any register, ps       502         483         287
+Port to any register, ps       490         483         287
 Flat skew, ps                  91.6        40.5        30.0
 Setup WNS, ps                  31.4        0.2         245
 Setup without scan ports, ps               18.7

@@ -60,7 +60,7 @@ if {[llength $partition_boxes] != 4 || [lsort [dict keys $columns]] ne {e w}} {
   error "htree: expected four partitions in two columns"
 }
 
-# root midway between the columns' clock pins, in the middle of the channel between the rows
+# put the root midway between the columns' clock pins, in the middle of the channel between the rows
 set south_top [tcl::mathfunc::min {*}[lmap box $partition_boxes {lindex $box 3}]]
 set north_bottom [tcl::mathfunc::max {*}[lmap box $partition_boxes {lindex $box 1}]]
 set channel_y [expr {($south_top + $north_bottom) / 2.0 / $dbu}]
@@ -89,13 +89,13 @@ set feed [place_tree_cell htree_feed $tap_buffer $port_x [expr {$core_top - 1.0}
 set feed_net [clock_net htree_feed]
 [$feed findITerm Y] connect $feed_net
 
-# root buffer and trunk
+# drive the trunk from the root
 set root [place_tree_cell htree_root $htree_buffer $root_x $channel_y]
 [$root findITerm A] connect $feed_net
 set trunk_net [clock_net htree_trunk]
 [$root findITerm Y] connect $trunk_net
 
-# a buffer under each column, with drops up and down to the partitions' clock pins
+# put a buffer under each column, with drops up and down to the partitions' clock pins
 set drop_nets {}
 set htree_cells [list $feed $root]
 dict for {column iterms} $columns {
@@ -111,7 +111,7 @@ dict for {column iterms} $columns {
   lappend htree_cells $buffer
 }
 
-# the strips' taps on the feed beside the root, each with the sinks of its side
+# hang the strips' sinks on taps on the feed beside the root, one side each
 # The clock gates of a side get a tap of their own, so that the registers behind them and the ungated registers
 # can each be delayed to the partitions' arrival.
 set partition_pins [concat {*}[dict values $columns]]

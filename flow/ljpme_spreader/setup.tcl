@@ -41,8 +41,9 @@ set clock_port core_clk
 set supply_pin_layer M9
 set htree_gap 4.0
 
-# Bumps of one rail stand 43.2 um apart, under the 50 um at which a 16 um pad on the M9 straps kept the top's
-# drop near 1.3% at 1.6 W/mm2, and the two rails' bumps interleave at 30.5 um, within reach of a micro-bump process.
+# Bumps of one rail stand 43.2 um apart, three strap pairs of M8 and M9, so that every bump sits on a strap of its
+# own rail, and the two rails interleave at 30.5 um, which a micro-bump process can make. Fed over every M9 strap
+# instead, the top dropped only 0.7% less, so a closer pitch would not pay.
 set bump_pitch 43.2
 set bump_size 16.0
 set top_strap_width 1.6
