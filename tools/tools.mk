@@ -13,6 +13,9 @@ export LAYOUT_HOOKS
 # pictures, by the open layout tool from DEF
 VIEWER = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads $(NUM_CORES)
 
+# four-state simulation: file list, top module, seed
+FOUR_STATE_SIM = tools/four_state_sim.sh
+
 # versions for the README
 tool-versions:
 	@gatesyn --version
