@@ -392,3 +392,99 @@ run-top:
 # print a variable, as in make print-PART_ENV
 print-%:
 	@echo '$($*)'
+
+# own checks on the built levels, beyond those of sign-off
+# They read whatever each level has built and never start a layout stage, so a missing input fails the check.
+OWN_DIR = $(BUILD)/own
+PART_FINAL = $(PART_DIR)/6_final
+TOP_FINAL = $(TOP_DIR)/6_final
+OWN_TOP_NETLIST ?= $(TOP_FINAL).v
+OWN_PART_NETLIST ?= $(PART_FINAL).v
+CELL_MODELS = scripts/clock_gate_cells.v tb/models/fakeram_256x128.sv tb/models/fakeregfile_64x64.sv
+SCAN_SHIFT = python3 scripts/scan_shift.py $(foreach lib,$(SS_LIBS),--liberty $(lib)) \
+  $(foreach model,$(CELL_MODELS),--model $(model)) --jobs $(NUM_CORES)
+
+own-scan-partition:
+	@echo "own: scan shift through the chains of $(PART)"
+	@$(SCAN_SHIFT) --top $(PART) --netlist $(OWN_PART_NETLIST) --chains 8 --build $(OWN_DIR)/scan_$(PART)
+
+own-scan-top:
+	@echo "own: scan shift through the chains of $(TOP) and its blocks"
+	@$(SCAN_SHIFT) --top $(TOP) --netlist $(OWN_TOP_NETLIST) --netlist $(OWN_PART_NETLIST) --chains 36 \
+	  --build $(OWN_DIR)/scan_$(TOP)
+
+own-scan: own-scan-partition own-scan-top
+
+# four-state simulation of the RTL top from an unknown state
+XCHECK_DIR = $(OWN_DIR)/reset_unknown
+XCHECK_FILES ?= $(PKG) $(sort $(wildcard rtl/lib/*.sv rtl/partition/*.sv rtl/top/*.sv)) tb/models/fakeram_256x128.sv \
+  tb/models/fakeregfile_64x64.sv scripts/clock_gate_cells.v scripts/reset_unknown_tb.sv
+
+own-reset-unknown:
+	@echo "own: control outputs after reset, in four states"
+	@mkdir -p $(XCHECK_DIR)
+	@printf '%s\n' $(XCHECK_FILES) > $(XCHECK_DIR)/files.f
+	@$(FOUR_STATE_SIM) $(XCHECK_DIR)/files.f reset_unknown_tb 1 > $(XCHECK_DIR)/run.log 2>&1; status=$$?; \
+	  grep "^reset_unknown:" $(XCHECK_DIR)/run.log | head -20; \
+	  grep -q "^reset_unknown: PASS" $(XCHECK_DIR)/run.log && exit $$status; tail -5 $(XCHECK_DIR)/run.log; exit 1
+
+# cell mix and utilization of each routed level
+LEVEL_CHECK = TECH_LEF=$(TECH_LEF) SC_LEF='$(SC_LEF)' $(LAYOUT) scripts/check_levels.tcl
+OWN_PART_LAYOUT ?= $(PART_FINAL).odb
+OWN_TOP_LAYOUT ?= $(TOP_FINAL).odb
+
+own-levels:
+	@echo "own: cell mix and utilization of $(PART) and $(TOP)"
+	@mkdir -p $(OWN_DIR)
+	@DB_FILE=$(OWN_PART_LAYOUT) LEVEL=$(PART) TARGETS_FILE=flow/$(PART)/targets.tcl SYNTH_NETLIST=$(PART_NETLIST) \
+	  ADDITIONAL_LEFS='$(SRAM_LEF)' $(LEVEL_CHECK) > $(OWN_DIR)/levels_$(PART).log 2>&1; part=$$?; \
+	  DB_FILE=$(OWN_TOP_LAYOUT) LEVEL=$(TOP) ADDITIONAL_LEFS='$(SRAM_LEF) $(REGFILE_LEF)' $(LEVEL_CHECK) \
+	  > $(OWN_DIR)/levels_$(TOP).log 2>&1; top=$$?; \
+	  grep -h "^levels:" $(OWN_DIR)/levels_$(PART).log $(OWN_DIR)/levels_$(TOP).log; [ $$part -eq 0 ] && [ $$top -eq 0 ]
+
+# clock figures and timing of the top flattened with its blocks, from the extracted parasitics, one corner a session
+FLAT_DIR = $(OWN_DIR)/flat
+SIDES_FILE = $(FLAT_DIR)/sides.txt
+FLAT_ENV = TECH_LEF=$(TECH_LEF) SC_LEF='$(SC_LEF)' ADDITIONAL_LEFS='$(SRAM_LEF) $(REGFILE_LEF)' TOP_NAME=$(TOP) \
+  PARTITION_MASTER=$(PART) TOP_NETLIST=$(OWN_TOP_NETLIST) PART_NETLIST=$(OWN_PART_NETLIST) TOP_SPEF=$(TOP_FINAL).spef \
+  PART_SPEF=$(PART_FINAL).spef SIDES_FILE=$(SIDES_FILE)
+FLAT_LIBS_ss = $(SS_LIBS) $(SRAM_LIB) $(REGFILE_LIB)
+FLAT_LIBS_ff = $(FF_LIBS) $(SRAM_LIB) $(REGFILE_LIB)
+SDC_func = $(TOP_SDC)
+SDC_shift = $(TOP_SHIFT_SDC)
+
+# run one flat session and keep its log: tag, corner, mode, script
+define flat_session
+	@$(FLAT_ENV) CORNER=$(2) MODE=$(3) LIB_FILES='$(FLAT_LIBS_$(2))' SDC_FILE=$(SDC_$(3)) \
+	  $(LAYOUT) -log $(FLAT_DIR)/$(1)_$(2)_$(3).log $(4) > /dev/null 2>&1; status=$$?; \
+	  grep "^$(1):" $(FLAT_DIR)/$(1)_$(2)_$(3).log; \
+	  [ $$status -eq 0 ] || { grep -m 3 "^Error\|ERROR" $(FLAT_DIR)/$(1)_$(2)_$(3).log; exit 1; }
+endef
+
+$(SIDES_FILE): FORCE
+	@mkdir -p $(FLAT_DIR)
+	@DB_FILE=$(TOP_FINAL).odb PARTITION_MASTER=$(PART) SIDES_FILE=$@ $(LAYOUT) -log $(FLAT_DIR)/sides.log \
+	  scripts/register_sides.tcl > /dev/null 2>&1; status=$$?; grep "^sides:" $(FLAT_DIR)/sides.log; exit $$status
+
+own-clocks-ss: $(SIDES_FILE)
+	$(call flat_session,clocks,ss,func,scripts/check_clocks.tcl)
+
+own-clocks-ff: $(SIDES_FILE)
+	$(call flat_session,clocks,ff,func,scripts/check_clocks.tcl)
+
+own-clocks:
+	@echo "own: clock figures across the hierarchy"
+	@$(MAKE) --no-print-directory -k own-clocks-ss own-clocks-ff
+
+own-flat-%: $(SIDES_FILE)
+	$(call flat_session,flat,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),scripts/check_flat_timing.tcl)
+
+own-flat:
+	@echo "own: flat timing of $(TOP) with its blocks"
+	@$(MAKE) --no-print-directory -k own-flat-ss_func own-flat-ss_shift own-flat-ff_func own-flat-ff_shift
+
+own-checks:
+	@$(MAKE) --no-print-directory -k own-levels own-clocks own-flat own-reset-unknown own-scan
+
+.PHONY: own-scan-partition own-scan-top own-scan own-reset-unknown own-levels own-clocks own-clocks-ss own-clocks-ff \
+  own-flat own-checks
