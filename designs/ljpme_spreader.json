@@ -76,7 +76,7 @@
       "+test=range +verilator+error+limit+100",
       "+test=axi +verilator+error+limit+100",
       "+test=reset +verilator+error+limit+100",
-      "+test=reset_table +verilator+error+limit+100",
+      "+test=timing +verilator+error+limit+100",
       "+test=stall +verilator+error+limit+100"
     ]
   },
