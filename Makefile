@@ -488,3 +488,54 @@ own-checks:
 
 .PHONY: own-scan-partition own-scan-top own-scan own-reset-unknown own-levels own-clocks own-clocks-ss own-clocks-ff \
   own-flat own-checks
+
+# Feed each own check a broken copy, made by one edit, and pass only if the check fails where expected.
+OWN_FAULT_DIR = $(OWN_DIR)/faults
+SCAN_ENABLE_CUT = awk '!done && /^ SDFHx/ { inside = 1 } inside && !done && /\.SE\(/ { sub(/\.SE\([^)]*\)/, ".SE(1\047b0)"); done = 1 } { print }'
+BVALID_UNRESET = sed -E '0,/^      axi_bvalid <= 1.b0;$$/{//d}'
+GATES_TO_SLVT = sed -E 's/ ((AND|OR|NAND|NOR|INV|BUF|AO|OA|XOR|XNOR)[0-9A-Za-z]*)_ASAP7_75t_R / \1_ASAP7_75t_SL /'
+CLOCK_TO_FEED = sed -E '0,/\.core_clk\(htree_drop_east\)/s//.core_clk(htree_feed)/'
+
+# description, folder, edit, file, check with the copy, expected failure
+define own_fault
+	@echo "own: $(1)"
+	@mkdir -p $(OWN_FAULT_DIR)/$(2)
+	@$(3) $(4) > $(OWN_FAULT_DIR)/$(2)/$(notdir $(4))
+	@! cmp -s $(4) $(OWN_FAULT_DIR)/$(2)/$(notdir $(4)) || { echo "own: the edit for $(1) changed nothing"; exit 1; }
+	@if $(MAKE) --no-print-directory -s $(5) > $(OWN_FAULT_DIR)/$(2)/check.log 2>&1; then \
+	  echo "own: the check passed $(1)"; exit 1; fi
+	@grep "FAIL$$" $(OWN_FAULT_DIR)/$(2)/check.log | head -5
+	@grep -q "$(strip $(6))" $(OWN_FAULT_DIR)/$(2)/check.log || { echo "own: no failure of '$(strip $(6))'"; exit 1; }
+	@echo "own: caught $(1)"
+endef
+
+own-scan-fault:
+	$(call own_fault,one scan flop with its enable tied low,scan,$(SCAN_ENABLE_CUT),$(OWN_PART_NETLIST),\
+	  own-scan-partition OWN_PART_NETLIST=$(OWN_FAULT_DIR)/scan/$(notdir $(OWN_PART_NETLIST)) OWN_DIR=$(OWN_FAULT_DIR)/scan,\
+	  wrong.*FAIL)
+
+own-reset-unknown-fault:
+	$(call own_fault,the write response valid left out of reset,reset_unknown,$(BVALID_UNRESET),rtl/top/axi_slave.sv,\
+	  own-reset-unknown XCHECK_DIR=$(OWN_FAULT_DIR)/reset_unknown \
+	  XCHECK_FILES='$(subst rtl/top/axi_slave.sv,$(OWN_FAULT_DIR)/reset_unknown/axi_slave.sv,$(XCHECK_FILES))',\
+	  axi_bvalid is unknown)
+
+own-levels-fault:
+	$(call own_fault,the partition's logic gates made SLVT,levels,$(GATES_TO_SLVT),$(PART_FINAL).def,\
+	  own-levels OWN_PART_LAYOUT=$(OWN_FAULT_DIR)/levels/6_final.def OWN_DIR=$(OWN_FAULT_DIR)/levels,\
+	  SLVT share.*FAIL)
+
+own-clocks-fault:
+	$(call own_fault,one block clocked from the tree's feed,clocks,$(CLOCK_TO_FEED),$(OWN_TOP_NETLIST),\
+	  own-clocks-ss OWN_TOP_NETLIST=$(OWN_FAULT_DIR)/clocks/$(notdir $(OWN_TOP_NETLIST)) FLAT_DIR=$(OWN_FAULT_DIR)/clocks,\
+	  H-tree tap arrival spread.*FAIL)
+
+own-flat-fault:
+	$(call own_fault,one block clocked from the tree's feed,flat,$(CLOCK_TO_FEED),$(OWN_TOP_NETLIST),\
+	  own-flat-ss_func OWN_TOP_NETLIST=$(OWN_FAULT_DIR)/flat/$(notdir $(OWN_TOP_NETLIST)) FLAT_DIR=$(OWN_FAULT_DIR)/flat,\
+	  west blocks to east blocks.*FAIL)
+
+own-faults:
+	@$(MAKE) --no-print-directory -k own-levels-fault own-clocks-fault own-flat-fault own-reset-unknown-fault own-scan-fault
+
+.PHONY: own-scan-fault own-reset-unknown-fault own-levels-fault own-clocks-fault own-flat-fault own-faults

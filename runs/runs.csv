@@ -27,3 +27,5 @@ t07,ljpme_spreader,final,31.4,0.0,13.1,0,0,,88.1,H-tree and strip trees balanced
 t08,ljpme_spreader,cts,-30.0,-38.5,5.0,,,4491.3,87.8,H-tree by script; strips balanced on estimates that foretell extraction; 5.1 ps without scan ports; hold padded by 5 ps
 t08,ljpme_spreader,global_route,-13.8,-13.8,8.7,0,,4651.3,87.9,10.1 ps without scan ports; 7 tracks over the adjusted capacity all on free tracks
 t08,ljpme_spreader,final,0.2,0.0,4.4,0,0,4651.3,87.9,routed M2 to M7 on the routed partition views; 18.7 ps without scan ports; tap spread 0.5 ps SS; flat skew 40.5 ps SS; 3616 hold cells (4.8%)
+f01,ljpme_spreader,flat_ss,12.1,0.0,26.5,,,,,top t08 with four p16 partitions flat on extracted parasitics; shift setup 7470.1 ps; tap spread 0.5 ps; flat skew 38.5 ps; clock pin to flop 483.8 ps
+f01,ljpme_spreader,flat_ff,239.0,0.0,0.7,,,,,same at FF; hold 0.7 ps at the grid_data[65] output; shift hold 1.3 ps; tap spread 0.3 ps; flat skew 33.7 ps
