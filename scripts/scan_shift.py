@@ -4,7 +4,6 @@
 import argparse
 import gzip
 import os
-import random
 import re
 import subprocess
 import sys
