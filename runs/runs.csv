@@ -29,3 +29,7 @@ t08,ljpme_spreader,global_route,-13.8,-13.8,8.7,0,,4651.3,87.9,10.1 ps without s
 t08,ljpme_spreader,final,0.2,0.0,4.4,0,0,4651.3,87.9,routed M2 to M7 on the routed partition views; 18.7 ps without scan ports; tap spread 0.5 ps SS; flat skew 40.5 ps SS; 3616 hold cells (4.8%)
 f01,ljpme_spreader,flat_ss,12.1,0.0,26.5,,,,,top t08 with four p16 partitions flat on extracted parasitics; shift setup 7470.1 ps; tap spread 0.5 ps; flat skew 38.5 ps; clock pin to flop 483.8 ps
 f01,ljpme_spreader,flat_ff,239.0,0.0,0.7,,,,,same at FF; hold 0.7 ps at the grid_data[65] output; shift hold 1.3 ps; tap spread 0.3 ps; flat skew 33.7 ps
+p17,ljpme_partition,final,0.5,0.0,0.1,,0,,56.3,scan inputs and outputs timed at one cycle as sign-off times them; a buffer on every input; SLVT 31.0%
+p18,ljpme_partition,cts,2.0,0.0,-1.7,,,5160.1,55.6,as p17 at the clock tree; skew 41 ps SS and 32 ps FF; 1201 hold cells (1.9%)
+p18,ljpme_partition,global_route,-24.7,-97.0,-0.4,0,,5482.7,56.7,SLVT barred from the repairs on the global routes; 236 tracks over the adjusted capacity all on free tracks
+p18,ljpme_partition,final,-2.5,-2.5,1.6,,0,5483.6,56.7,SLVT free again for the routed repair; scan_in[7] misses setup; hold 22.9 ps SS and 1.6 ps FF; 2345 hold cells (3.2%); SLVT 9.5%

@@ -40,7 +40,11 @@ balance_clock_tree $clock_max_skew
 # time the ports against the built tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-relax_scan_setup $scan_ports {scan_out[*]}
+relax_scan_enable_setup $scan_enable
+
+# put a buffer on every input, so that no port drives logic straight
+buffer_ports -inputs
+detailed_placement
 estimate_parasitics -placement
 report_clock_tree 4_cts_tree {ss ff} $sram_master clk
 

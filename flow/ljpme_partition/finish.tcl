@@ -12,7 +12,7 @@ set_layer_parasitics
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-relax_scan_setup $scan_ports {scan_out[*]}
+relax_scan_enable_setup $scan_enable
 
 # fill the rows
 # Decap cells stay out, because after routing they can break spacing to the wires.

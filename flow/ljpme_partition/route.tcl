@@ -12,7 +12,7 @@ set_layer_parasitics
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-relax_scan_setup $scan_ports {scan_out[*]}
+relax_scan_enable_setup $scan_enable
 
 # route the signals on M2 to M5, and the clock trunks on M4 and M5
 set clock_layers M4-M5
@@ -30,6 +30,13 @@ estimate_parasitics -global_routing
 # while the reroute loses much of what the repair won.
 set hold_margin 10
 set repair_rounds 3
+
+# Keep the repairs on the global routes to RVT and LVT, so that SLVT stays under a quarter of the cells
+# The clock tree stage leaves about 17% SLVT, and these repairs otherwise took it past 30%. The repair on
+# extracted wires, which changes few cells, may use SLVT again.
+set slvt_cells [get_lib_cells */*_ASAP7_75t_SL]
+set_dont_use $slvt_cells
+
 for {set round 1} {$round <= $repair_rounds} {incr round} {
   global_route -start_incremental
   repair_timing -setup
@@ -68,6 +75,7 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_route.drc.rpt -verbose 1
 
 # repair setup and hold on extracted wires, routing each round again
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+unset_dont_use $slvt_cells
 repair_routed $rules $hold_margin
 
 # count what the router leaves
