@@ -114,7 +114,10 @@ when the address or data is taken and rise again in the cycle in which the
 write's response is raised, so the next write's address and data can be taken
 while that response waits. The next write acts only after the response has been
 taken. ``axi_arready`` stays low until the read data has been taken. A read
-returns the register as it stands in the cycle after its address handshake.
+returns the register as it stands in the second ``core_clk`` cycle after the edge
+of its address handshake, the cycle that ends at the next ``axi_clk`` edge. It
+therefore shows every event up to the ``core_clk`` edge between the two
+``axi_clk`` edges, and none at the second of them.
 
 Writes that reach into the core domain (``FRAME_ATOMS``, ``SAT_FLAGS``,
 ``RANGE_ERRORS`` with bit 31 set, ``TABLE_CMD``) are answered after the core has
@@ -202,11 +205,12 @@ resource.
        the new entry. To change the table for a frame, wait for that response
        before you write the frame's ``FRAME_ATOMS``.
    * - An AXI read and write of one register.
-     - A read returns the register as it stands in the cycle after its address
-       handshake. A read whose address handshake is no later than the later of
-       the write's address and data handshakes returns the old value. A read
-       whose address handshake is at or after the edge that raises the write's
-       B response returns the new value. Between the two the order is free.
+     - A read returns the register as it stands in the second ``core_clk`` cycle
+       after the edge of its address handshake. A read whose address handshake
+       is no later than the later of the write's address and data handshakes
+       returns the old value. A read whose address handshake is at or after the
+       edge that raises the write's B response returns the new value. Between
+       the two the order is free.
    * - A ``SAT_FLAGS`` clear against a new saturation event of the same grid.
      - The flag stays set. Flags of other grids clear as written.
    * - A ``RANGE_ERRORS`` clear against a new out-of-range atom.

@@ -36,8 +36,6 @@ module atom_fifo
   localparam int CAPACITY = 129;
 
   logic        accept;
-  logic        accepted;
-  logic        accepted_first;
   logic        frame_first;
   logic        last_atom;
   logic [63:0] word;
@@ -45,7 +43,8 @@ module atom_fifo
   logic [23:0] armed_length;
   logic        open_if_accept;
   logic        open_if_idle;
-  logic        arm_kept;
+  logic        arm_next_if_idle;
+  logic        arm_next_if_accept;
   logic        room_if_accept;
   logic        room_if_idle;
   logic        ready_if_accept;
@@ -79,37 +78,27 @@ module atom_fifo
     end
   end
 
-  // Count the frame's atoms a cycle later, off the port's timing
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      accepted <= 1'b0;
-    end else begin
-      accepted <= accept;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    accepted_first <= frame_first;
-  end
-
+  // Count the frame's atoms at the accepting edge
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       atom_count <= 24'd0;
-    end else if (accepted) begin
-      atom_count <= accepted_first ? 24'd1 : atom_count + 24'd1;
+    end else if (accept) begin
+      atom_count <= frame_first ? 24'd1 : atom_count + 24'd1;
     end
   end
 
-  assign frame_start = accepted & accepted_first;
+  assign frame_start = accept & frame_first;
 
-  // Hold one armed frame length
+  // Hold one armed frame length. A write that replaces it keeps the arm without a gap, and a write in
+  // the cycle of the first atom arms the following frame.
+  assign arm_next_if_idle = !axi_resetting & (arm_write ? arm_length != 24'd0 : armed);
+  assign arm_next_if_accept = arm_next_if_idle & (arm_write | !frame_first);
+
   always_ff @(posedge clk) begin
-    if (!reset_n || axi_resetting) begin
+    if (!reset_n) begin
       armed <= 1'b0;
-    end else if (arm_write) begin
-      armed <= arm_length != 24'd0;
-    end else if (accept && frame_first) begin
-      armed <= 1'b0;
+    end else begin
+      armed <= accept ? arm_next_if_accept : arm_next_if_idle;
     end
   end
 
@@ -122,11 +111,10 @@ module atom_fifo
   // Decide next cycle's ready from this cycle's state, with the late accept last
   assign open_if_accept = frame_first ? armed_length != 24'd1 : frame_remaining != 24'd1;
   assign open_if_idle = !frame_first;
-  assign arm_kept = armed & !arm_write & !axi_resetting;
   assign room_if_accept = head_pop ? level <= 8'(CAPACITY - 1) : level < 8'(CAPACITY - 1);
   assign room_if_idle = head_pop | level < 8'(CAPACITY);
-  assign ready_if_accept = room_if_accept & (open_if_accept | arm_kept & !frame_first);
-  assign ready_if_idle = room_if_idle & (open_if_idle | arm_kept);
+  assign ready_if_accept = room_if_accept & (open_if_accept | arm_next_if_accept);
+  assign ready_if_idle = room_if_idle & (open_if_idle | arm_next_if_idle);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

@@ -52,6 +52,8 @@ module core_registers (
   logic [8:0] clear_count;
   logic [7:0] frames_spreading;
   logic [1:0] readouts_open;
+  logic       reading_out;
+  logic       spreading;
 
   // Count the partitions' bank clear after the reset leaves rise
   always_ff @(posedge clk) begin
@@ -140,6 +142,11 @@ module core_registers (
     end
   end
 
-  assign status = {core_held, readouts_open != 2'd0, frames_spreading != 8'd0, armed, core_held | readouts_open != 2'd0 | frames_spreading != 8'd0};
+  // End a readout in the status at its last beat's handshake. readout_end arrives registered from the east
+  // strip and the count follows it a cycle later, so the pulse is discounted here.
+  assign reading_out = readouts_open > {1'b0, readout_end};
+  assign spreading = frames_spreading != 8'd0;
+
+  assign status = {core_held, reading_out, spreading, armed, core_held | reading_out | spreading};
 
 endmodule
