@@ -2,6 +2,9 @@ include = "signoff/ljpme_spreader.limits.toml"
 design = "designs/ljpme_spreader.json"
 related_clocks = [["core_clk", "axi_clk"]]
 
+[vars]
+partition = "build/ljpme_partition"
+
 [files]
 synth = "build/syn/ljpme_spreader/ljpme_spreader.v"
 def = "build/ljpme_spreader/6_final.def"
@@ -15,9 +18,12 @@ model = ["tb/models/fakeram_256x128.sv"]
 name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.sv"]
 
-# The partition has no LEF or Liberty until its own layout is routed, so paths into it are not yet timed here.
+# The routed partition's abstract, GDS and timing views, each corner written in a session of its own.
 [[macro]]
 name = "ljpme_partition"
+lef = "$partition/views/ljpme_partition.lef"
+gds = "$partition/6_final.gds"
+lib = { slow = "$partition/views/ljpme_partition_ss.lib", typical = "$partition/views/ljpme_partition_tt.lib", fast = "$partition/views/ljpme_partition_ff.lib" }
 
 [[mode]]
 name = "func"
