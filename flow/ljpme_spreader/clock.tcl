@@ -85,7 +85,7 @@ estimate_parasitics -placement
 unset_dont_touch [get_nets htree_feed]
 set added [dict create]
 dict for {net gap} $gaps {
-  dict set added $net [delay_tree $net/A [tree_register_pins $net] $gap]
+  dict set added $net [delay_tree [dict get $tap_cells $net]/A [tree_register_pins $net] $gap]
 }
 set_dont_touch [get_nets htree_feed]
 set west_mean [expr {$west_mean + [dict get $added clock_tap_west]}]

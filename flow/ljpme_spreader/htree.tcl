@@ -81,10 +81,11 @@ foreach iterm $sinks {
 }
 
 # buffer the port beside its pin, and run the feed down the channel between the columns to the root
+# Every tree cell is named apart from the net it drives, because a Verilog netlist keeps both in one name space.
 set port_box [[$block findBTerm $clock_port] getBBox]
 set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
 set core_top [expr {double([[$block getCoreArea] yMax]) / $dbu}]
-set feed [place_tree_cell htree_feed $tap_buffer $port_x [expr {$core_top - 1.0}]]
+set feed [place_tree_cell htree_port_buffer $tap_buffer $port_x [expr {$core_top - 1.0}]]
 [$feed findITerm A] connect $port_net
 set feed_net [clock_net htree_feed]
 [$feed findITerm Y] connect $feed_net
@@ -125,10 +126,11 @@ foreach iterm $sinks {
   dict lappend tap_sinks $side$kind $iterm
 }
 set tap_nets [dict create]
+set tap_cells [dict create]
 set offset 0
 foreach name [lsort [dict keys $tap_sinks]] {
   set x [expr {$root_x + ([string match west* $name] ? -3.0 : 3.0)}]
-  set tap [place_tree_cell clock_tap_$name $tap_buffer $x [expr {$channel_y + 1.0 + $offset}]]
+  set tap [place_tree_cell clock_tap_${name}_buffer $tap_buffer $x [expr {$channel_y + 1.0 + $offset}]]
   set offset [expr {$offset + 1.0}]
   [$tap findITerm A] connect $feed_net
   set net [clock_net clock_tap_$name]
@@ -137,6 +139,7 @@ foreach name [lsort [dict keys $tap_sinks]] {
     $iterm connect $net
   }
   dict set tap_nets $name $net
+  dict set tap_cells [$net getName] [$tap getName]
   puts "htree: [llength [dict get $tap_sinks $name]] sinks on clock_tap_$name"
 }
 
