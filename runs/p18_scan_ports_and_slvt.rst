@@ -37,4 +37,19 @@ and 29.8 ps at FF. The SRAM inputs meet hold by 19.1 ps at FF. The route has no 
 The scan input window is set by the constraints, and the chains' first flops lie up to half a band away
 from their pins, which the floorplan places at the middle of each band. Not yet tried: pins at each
 chain's first and last flop, as the top already does, or a scan input budget that holds in both modes.
-Sign-off has not been run again on p18.
+
+Sign-off's check of p18 (``--only slack,electrical``) passed slack, with 11.1 ps of setup and 3.1 ps of
+hold, and still found seven outputs driven by logic (``rdo_out_done`` and ``rdo_out_sat``). In p19 the clock
+stage buffers the outputs too, and both checks pass:
+
+=====  ======================  ===========  ==========  =============  ======  ===========  ==========
+Run    Flow setup SS           Flow hold FF  SLVT       Hold cells     DRC     Sign-off     Sign-off
+                                                                                setup        hold
+=====  ======================  ===========  ==========  =============  ======  ===========  ==========
+p18    -2.5                    +1.6          9.5%       3.2%           0       +11.1        +3.1
+p19    +1.5                    -1.9          8.8%       3.0%           0       +11.7        +0.08
+=====  ======================  ===========  ==========  =============  ======  ===========  ==========
+
+The hold margin of p19 is thin. Its worst hold path in sign-off is ``scan_in[3]`` to its chain's first flop
+at FF, and the flow's own extraction reads it 2 ps short. Insertion delay at SS is 260.3 to 307.5 ps, with
+47.2 ps of skew at SS and 34.1 ps at FF, and the SRAM inputs meet hold by 21.1 ps at FF.

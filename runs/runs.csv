@@ -33,3 +33,6 @@ p17,ljpme_partition,final,0.5,0.0,0.1,,0,,56.3,scan inputs and outputs timed at 
 p18,ljpme_partition,cts,2.0,0.0,-1.7,,,5160.1,55.6,as p17 at the clock tree; skew 41 ps SS and 32 ps FF; 1201 hold cells (1.9%)
 p18,ljpme_partition,global_route,-24.7,-97.0,-0.4,0,,5482.7,56.7,SLVT barred from the repairs on the global routes; 236 tracks over the adjusted capacity all on free tracks
 p18,ljpme_partition,final,-2.5,-2.5,1.6,,0,5483.6,56.7,SLVT free again for the routed repair; scan_in[7] misses setup; hold 22.9 ps SS and 1.6 ps FF; 2345 hold cells (3.2%); SLVT 9.5%
+p19,ljpme_partition,cts,2.1,0.0,-1.7,,,,56.1,as p18 with a buffer on every output too; skew 41 ps SS
+p19,ljpme_partition,global_route,-37.1,-277.5,,0,,5643.7,57.3,169 tracks over the adjusted capacity all on free tracks
+p19,ljpme_partition,final,1.5,0.0,-1.9,,0,5644.9,57.3,sign-off slack and electrical pass (setup 11.7 ps, hold 0.08 ps); hold 25.4 ps SS and -1.9 ps FF by the flow; 2249 hold cells (3.0%); SLVT 8.8%

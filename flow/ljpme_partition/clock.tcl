@@ -42,8 +42,8 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 relax_scan_enable_setup $scan_enable
 
-# put a buffer on every input, so that no port drives logic straight
-buffer_ports -inputs
+# put a buffer on every input and output, so that no port meets logic straight
+buffer_ports -inputs -outputs
 detailed_placement
 estimate_parasitics -placement
 report_clock_tree 4_cts_tree {ss ff} $sram_master clk
