@@ -42,13 +42,12 @@ Sign-off's check of p18 (``--only slack,electrical``) passed slack, with 11.1 ps
 hold, and still found seven outputs driven by logic (``rdo_out_done`` and ``rdo_out_sat``). In p19 the clock
 stage buffers the outputs too, and both checks pass:
 
-=====  ======================  ===========  ==========  =============  ======  ===========  ==========
-Run    Flow setup SS           Flow hold FF  SLVT       Hold cells     DRC     Sign-off     Sign-off
-                                                                                setup        hold
-=====  ======================  ===========  ==========  =============  ======  ===========  ==========
-p18    -2.5                    +1.6          9.5%       3.2%           0       +11.1        +3.1
-p19    +1.5                    -1.9          8.8%       3.0%           0       +11.7        +0.08
-=====  ======================  ===========  ==========  =============  ======  ===========  ==========
+=====  ============  ============  =====  ==========  =====  ==============  =============
+Run    Flow setup    Flow hold FF  SLVT   Hold cells  DRC    Sign-off setup  Sign-off hold
+=====  ============  ============  =====  ==========  =====  ==============  =============
+p18    -2.5          +1.6          9.5%   3.2%        0      +11.1           +3.1
+p19    +1.5          -1.9          8.8%   3.0%        0      +11.7           +0.08
+=====  ============  ============  =====  ==========  =====  ==============  =============
 
 The hold margin of p19 is thin. Its worst hold path in sign-off is ``scan_in[3]`` to its chain's first flop
 at FF, and the flow's own extraction reads it 2 ps short. Insertion delay at SS is 260.3 to 307.5 ps, with
