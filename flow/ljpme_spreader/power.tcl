@@ -23,13 +23,22 @@ set bump_x0 [expr {round(($die_width - ($bump_columns - 1) * $bump_pitch) / 2 / 
 set bump_y0 [expr {round(($die_height - ($bump_rows - 1) * $bump_pitch) / 2 / 0.004) * 0.004}]
 
 # Three strap pairs to a bump pitch put a VDD strap under every VDD bump and a VSS strap under every VSS bump.
+# Each layer starts with the VSS strap where one fits ahead of the first VDD strap. Started on VDD, M9 left the first
+# 12.8 um of the core bare, and the register files at the west edge took their VSS current 15 um along M8.
 set top_strap_pitch [expr {$bump_pitch / 3}]
-proc strap_offset {bump_origin core_origin pitch} {
+proc top_straps {bump_origin core_origin pitch} {
   set offset [expr {fmod($bump_origin - $core_origin, $pitch)}]
-  return [expr {$offset < 0 ? $offset + $pitch : $offset}]
+  set offset [expr {$offset < 0 ? $offset + $pitch : $offset}]
+  if {$offset >= $pitch / 2} {
+    return [list -offset [expr {$offset - $pitch / 2}] -starts_with GROUND]
+  }
+  return [list -offset $offset -starts_with POWER]
 }
-set m9_offset [strap_offset $bump_x0 [expr {double([$core xMin]) / $dbu}] $top_strap_pitch]
-set m8_offset [strap_offset $bump_y0 [expr {double([$core yMin]) / $dbu}] $top_strap_pitch]
+set m9_straps [top_straps $bump_x0 [expr {double([$core xMin]) / $dbu}] $top_strap_pitch]
+
+# M8 takes twice as many straps, which need not meet the bumps, to carry the west edge's current to M9.
+set m8_pitch [expr {$top_strap_pitch / 2}]
+set m8_straps [top_straps $bump_y0 [expr {double([$core yMin]) / $dbu}] $m8_pitch]
 
 # rails on M1 and M2, M5 straps over the strips, M6 and M7 down to the partitions, M8 and M9 from the bumps
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
@@ -38,8 +47,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 4.32 -offset 1.08
 add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 8.64 -offset 2.16
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.88 -offset 2.72
-add_pdn_stripe -grid core -layer M8 -width $top_strap_width -pitch $top_strap_pitch -offset $m8_offset -starts_with POWER
-add_pdn_stripe -grid core -layer M9 -width $top_strap_width -pitch $top_strap_pitch -offset $m9_offset -starts_with POWER
+add_pdn_stripe -grid core -layer M8 -width $top_strap_width -pitch $m8_pitch {*}$m8_straps
+add_pdn_stripe -grid core -layer M9 -width $top_strap_width -pitch $top_strap_pitch {*}$m9_straps
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -54,10 +63,16 @@ define_pdn_grid -name partitions -macro -cells $partition_master -voltage_domain
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid partitions -layers {M5 M6}
 
-# SRAM and register files: the M5 straps drop onto their M4 supply pins
+# SRAM and register files: M5 and M6 straps of their own over their M4 supply pins
+# A register file draws 5.5 mW in the workload over 234 um2. The core's M5 straps crossed it twice a rail and
+# left it 22 mV down, so its grid is four times as dense on M5 and M6.
 define_pdn_grid -name memories -macro -cells [list $table_master $fifo_master] -voltage_domains CORE \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -pitch 1.08 -offset 0.27
+add_pdn_stripe -grid memories -layer M6 -width 0.288 -pitch 2.16 -offset 0.54
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
+add_pdn_connect -grid memories -layers {M6 M7} -cut_pitch 0.078
 
 # leave the H-tree's tracks free: M6 along the channel between the rows, M7 down the middle of each column
 set partition_boxes {}
@@ -142,8 +157,8 @@ foreach net {VDD VSS} {
 }
 close $channel
 set counts [lmap net {VDD VSS} {llength [lsearch -all -index 0 $bumps $net]}]
-puts [format "power: %d VDD and %d VSS bumps at a pitch of %.1f um, straps on M8 and M9 every %.1f um" \
-  {*}$counts $bump_pitch $top_strap_pitch]
+puts [format "power: %d VDD and %d VSS bumps at a pitch of %.1f um, straps every %.1f um on M8 and %.1f um on M9" \
+  {*}$counts $bump_pitch $m8_pitch $top_strap_pitch]
 
 report_stage 2_power 0
 save_stage 2_power
