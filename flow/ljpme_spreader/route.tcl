@@ -17,6 +17,13 @@ in_every_mode {set_propagated_clock [all_clocks]}
 proc route_overflow {stage args} {
   set report $::env(REPORTS_DIR)/$stage.congestion.rpt
   file delete $report
+
+  # Drop the markers of earlier global routes, which the database keeps from the clock stage. A route that finds no
+  # congestion stores none and would report those old ones again.
+  set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+  if {$markers ne "NULL" && $markers ne ""} {
+    odb::dbMarkerCategory_destroy $markers
+  }
   with_output_to_variable messages {global_route {*}$args -allow_congestion -congestion_report_file $report}
   puts -nonewline $messages
   set adjusted 0
