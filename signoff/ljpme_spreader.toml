@@ -4,11 +4,13 @@ related_clocks = [["core_clk", "axi_clk"]]
 
 [vars]
 partition = "build/ljpme_partition"
+top = "build/ljpme_spreader"
+synth = "build/syn/ljpme_spreader"
 
 [files]
-synth = "build/syn/ljpme_spreader/ljpme_spreader.v"
-def = "build/ljpme_spreader/6_final.def"
-gds = "build/ljpme_spreader/6_final.gds"
+synth = "$synth/ljpme_spreader.v"
+def = "$top/6_final.def"
+gds = "$top/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
