@@ -58,10 +58,13 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# partitions: the M6 straps drop onto their M5 supply pins
+# partitions: M6 straps of their own, twice as dense as the core's, drop onto their M5 supply pins
+# Sign-off feeds each partition's 60 mW into its M5 pins near their middle, and one M6 crossing there took most of it.
 define_pdn_grid -name partitions -macro -cells $partition_master -voltage_domains CORE \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid partitions -layer M6 -width 0.288 -pitch 4.32 -offset 1.08
 add_pdn_connect -grid partitions -layers {M5 M6}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
 # SRAM and register files: M5 and M6 straps of their own over their M4 supply pins
 # A register file draws 5.5 mW in the workload over 234 um2. The core's M5 straps crossed it twice a rail and
