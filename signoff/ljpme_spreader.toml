@@ -61,3 +61,14 @@ fails = "goals"
 [[fault]]
 patch = "tests/faults/odd_atom_slot.patch"
 fails = "bench"
+
+# Inputs that the specification leaves unread.
+[[allow]]
+what = "unread_input"
+names = ["atom_data[62]", "atom_data[63]"]
+reason = "bits 63:62 of the atom record are reserved and ignored; the streamer's record has no field there"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "every register is a full 32-bit word and there is no WSTRB, so the byte offset in address bits 1:0 is ignored"
