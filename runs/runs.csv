@@ -36,3 +36,6 @@ p18,ljpme_partition,final,-2.5,-2.5,1.6,,0,5483.6,56.7,SLVT free again for the r
 p19,ljpme_partition,cts,2.1,0.0,-1.7,,,,56.1,as p18 with a buffer on every output too; skew 41 ps SS
 p19,ljpme_partition,global_route,-37.1,-277.5,,0,,5643.7,57.3,169 tracks over the adjusted capacity all on free tracks
 p19,ljpme_partition,final,1.5,0.0,-1.9,,0,5644.9,57.3,sign-off slack and electrical pass (setup 11.7 ps, hold 0.08 ps); hold 25.4 ps SS and -1.9 ps FF by the flow; 2249 hold cells (3.0%); SLVT 8.8%
+t09,ljpme_spreader,cts,18.1,0.0,5.1,,,,87.6,new core_registers and atom_fifo RTL; H-tree cells named apart from their nets; memories and partitions on grids of their own; M8 straps every 7.2 um
+t09,ljpme_spreader,global_route,,,,0,,,87.7,clock stage's congestion markers dropped before each route; 2 tracks over the adjusted capacity all on free tracks
+t09,ljpme_spreader,final,7.2,0.0,12.1,,0,4523.4,87.8,routed on the p19 views; hold 36.9 ps SS and 12.1 ps FF; tap spread 0.6 ps SS; flat skew 59.2 ps SS; 5295 hold cells (7.7%); sign-off static drop 1.52% VDD and 2.02% VSS at the north partitions, over the 1.5% share
