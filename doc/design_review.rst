@@ -67,7 +67,7 @@ cycles apart (S3).
      - moderate
      - The requirements accept 16 and 40 at 1 lane. If the count sets ``LANES`` to
        1 the goals are locked again, and stand as pending until then.
-     - cell counts at 1 and 2 lanes (``make count``), not yet run
+     - cell counts at 1 and 2 lanes (``make count``), run s01: 33,415 at 2 lanes, 22,084 at 1
    * - R7
      - The spread-done count left out the east hop, a lane too short for the
        products at SS, and a slow weight generator, for 33 to 35 cycles.
@@ -88,13 +88,13 @@ cycles apart (S3).
      - moderate
      - Trunk on M6 in the horizontal channel, drops on M7, with strap gaps at the
        column centers and over the channel.
-     - tap spread of the top's clock tree, not yet run
+     - ``make own-clocks``: tap spread 0.6 ps at SS and 0.4 ps at FF (run t09)
    * - R10
      - The locked cell counts (56,000 and 22,000) read as twice the planned sizes.
      - moderate, not taken
      - The lock's count is a ceiling of twice each estimate. The planned sizes stay
        28,000 and 11,000 and the floorplan check holds utilization to the outline.
-     - floorplan check of the placed partition in CI (``make ci-flow``), not yet run
+     - floorplan check of the placed partition in CI (``make ci-targets``): utilization 52.97% at the floorplan
    * - S1
      - ``FRAME_ATOMS`` was sampled at a frame's first atom, before the host had
        written the next length, and an AXI reset alone left the next frame with
@@ -112,11 +112,11 @@ cycles apart (S3).
      - No change to the limits. The sign-off command's power check takes each
        hardened block's power from that block's own sign-off run unless a
        ``macro_mw`` entry overrides it, and the block's supply pins on M5 carry
-       it into the top's grid. The partition's run must therefore use the
-       sustained workload, SRAMs included. To confirm at the first whole top
-       run: the top's reported power equals its own power plus four times the
-       partition's.
-     - top sign-off run (not yet run)
+       it into the top's grid. The partition's run uses the sustained
+       workload, SRAMs included. The top's whole run confirmed it: each
+       ``ljpme_partition`` counted with the 60.1 mW of its own run, and the
+       top's drop then failed its 1.5% share, which stays open.
+     - top sign-off power and ir checks (``runs/t09_top_static_drop.rst``)
    * - S3
      - Atoms issued an odd number of cycles apart make a bank read and write in
        the same cycle.
