@@ -10,8 +10,8 @@ The fixes of R1 to R4 and S3 are also undone one at a time by the patches in
 ``tests/faults/``, which the sign-off's faults check plants in a copy of the
 project. Each was seen to fail its run once: ``reset`` without the bank clear
 (R1), ``reset`` and ``reset_table`` with writes taken during a core reset
-(R2), ``range`` without the empty packet (R3), the readout goal at 2,340 cycles
-with a skid FIFO one beat short (R4), and ``hazard`` with atoms an odd number of
+(R2), ``range`` without the empty packet (R3), ``workload`` with a skid FIFO one
+beat short, whose readout takes 2,340 cycles (R4), and ``hazard`` with atoms an odd number of
 cycles apart (S3).
 
 .. list-table::

@@ -41,7 +41,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the RTL ties the scan outputs low, and the layout swaps in scan flops and stitches the chains after placement"
 
-# Each fault removes the fix of one review finding, and must fail the bench or its goals.
+# Each fault removes the fix of one review finding, and must fail the bench.
 [[fault]]
 patch = "tests/faults/no_bank_clear.patch"
 fails = "bench"
@@ -56,7 +56,7 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/faults/shallow_skid.patch"
-fails = "goals"
+fails = "bench"
 
 [[fault]]
 patch = "tests/faults/odd_atom_slot.patch"
