@@ -23,13 +23,25 @@ Lines from the report::
   PASS  lvs          7 of 7 items passed
   PASS  mutants      2 of 2 items passed
 
-Every other check that had finished passed: lock, size, design, equiv, parasitics, placement, corners,
-grid, crossings, bench, coverage, rtl, gatesim, routing, macros, exceptions, constrained and sdc. The
-DRC of the top's GDS had not finished when this record was written, and the levels, goals, faults and
-record checks come after it, so their verdicts are not known here.
+The rest passed: lock, size, design, equiv, parasitics, placement, corners, grid, crossings, bench,
+coverage, rtl, gatesim, routing, macros, exceptions, constrained, sdc, drc, levels (the partition's
+PASS of s02) and goals (8 cycles an atom, 31 to spread-done, 2,048 readout cycles). The verdict::
+
+  PASS  drc          3 of 3 items passed
+        note: the deck ran on 311 of the die's 1551 windows; --seed draws others
+  ERROR faults       4 of 5 items passed
+        error shallow_skid: fails = 'goals' is not a check that can catch a fault; see 'signoff help checks'
+  ERROR record       0 of 1 items passed
+  SIGNOFF FAIL ljpme_spreader (not signed off): 26 passed; failed: structure, ir, electrical, faults, record
+
+Setup slack was +60.9 ps and hold +12.6 ps over all modes and corners; synthesized cells 20,020; power on
+the workload 266.5 mW, of which 240.6 mW are the four partitions.
 
 Causes and what follows:
 
+- The short-skid fault named the goals as its catch, which the sign-off does not take. The bench's
+  workload run now fails on it by itself (2,340 readout cycles against 2,048, seen on a patched copy),
+  so the fault names the bench. Not yet re-run in a whole sign-off.
 - The six unread inputs are the record's reserved bits 63:62 and the AXI byte offset, which the
   specification leaves unread. They are now listed under ``[[allow]]`` with that reason, not yet re-run.
 - The top's flow puts no buffer on its ports. The partition's flow does since run p19; the top needs the
