@@ -6,7 +6,7 @@ The grid spreader is the LJ-PME dispersion block of the Shediac-PME molecular dy
 
 The picture is the placed top of run t05 (before the clock tree), drawn by `make readme-picture` (it is generated; the rule and `flow/common/picture.tcl` are its generator).
 
-**Status: not signed off.** `ljpme_partition` passes its whole sign-off (SIGNOFF PASS, run s02 on layout p19). The top `ljpme_spreader` is routed with the scripted H-tree and its whole sign-off run fails on static IR drop and on unbuffered ports; those items stand in `signoff/pending` with their figures. Figures below come from commit `b3471ba` and name their runs (`runs/runs.csv`, `runs/*.rst`).
+**Status: not signed off.** `ljpme_partition` passes its whole sign-off (SIGNOFF PASS, run s02 on layout p19). The top `ljpme_spreader` is routed with the scripted H-tree and its whole sign-off run (s03) passes timing, clocks, DRC, LVS, equivalence, the bench, coverage, mutants and the partition's level, and fails on static IR drop and on unbuffered ports; those items stand in `signoff/pending` with their figures. Figures below come from commit `b3471ba` (layouts) and `c2d895e` (records) and name their runs (`runs/runs.csv`, `runs/*.rst`).
 
 ## Targets and measured results
 
