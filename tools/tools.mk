@@ -21,6 +21,7 @@ tool-versions:
 	@gatesyn --version
 	@laypnr --version
 	@eqcheck --version
+	@poppy --version
 	@openroad -version
 
 .PHONY: tool-versions
