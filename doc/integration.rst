@@ -6,7 +6,7 @@ Integration notes
 ASAP7, with four copies of ``ljpme_partition`` inside it. You place it with the coordinate streamer on its west side, the FFT
 block on its east side and the AXI4-Lite fabric and the clock source on its north
 side. This note gives what you need to connect, constrain and run it. The ports
-and registers are specified in ``interface.rst``.
+and registers are specified in the Interface document.
 
 
 Clocks
@@ -48,7 +48,7 @@ You may assert either reset alone or both, in any order and at any time. A core
 reset loses the frame in progress and clears the status registers, and keeps the
 coefficient table and the AXI-side registers. An AXI reset clears the AXI-side
 registers and the armed frame length, and lets the frame in progress finish.
-``spec.rst`` (section Resets) gives each effect cycle by cycle.
+The specification (section Resets) gives each effect cycle by cycle.
 
 
 Port budgets

@@ -5,7 +5,7 @@ Interface
 This document gives what you see at the ports and registers of ``ljpme_spreader``,
 and the ports and latencies of ``ljpme_partition`` for integration. Cycle counts
 are ``core_clk`` cycles unless a row says otherwise. The arithmetic is given in
-``spec.rst`` and the reference model in ``model/`` computes it bit for bit.
+the specification and the reference model in ``model/`` computes it bit for bit.
 
 
 Top ports
@@ -233,8 +233,8 @@ resource.
        the next frame. A frame that is spreading or being read out goes on to
        its end.
 
-Reset lengths and the first accesses after each reset are given in
-``spec.rst`` (section Resets).
+Reset lengths and the first accesses after each reset are given in the specification
+(section Resets).
 
 
 Partition ports
@@ -288,6 +288,6 @@ SPREAD or EMPTY with last: ``rdo_out_done``    c + 16       c + 24
 ============================================== ============ ============
 
 The partition acts on a READ of beat t only if t[4] (the y parity) equals
-``pos_y``. The packet rules that the top must keep are given in ``spec.rst``
+``pos_y``. The packet rules that the top must keep are given in the specification
 (section Pipeline and latencies). After ``core_rst_n`` ends the partition clears
 its banks for 256 cycles and ignores packets meanwhile.

@@ -16,8 +16,8 @@ synthesis gives them. The top's estimate predates the exact weight generator
 (three copies) and the skid FIFO (3,584 flops), which take the top well above
 11,000 cells.
 
-The ports and registers are specified in ``interface.rst``, and the hand-off to
-the chip in ``integration.rst``.
+The ports and registers are specified in the Interface document, and the
+hand-off to the chip in the Integration notes.
 
 
 Levels, clocks and modes
@@ -724,9 +724,13 @@ analysis takes 4 mW for each ``fakeram_256x128`` and 1.5 mW for each
 activity of the sustained workload.
 
 At the top, each partition is a load of its eight SRAMs (32 mW) and its cells.
-The top's limits give power only for the macros that the top sees, so the
-partitions' load is not yet in the top's analysis. It needs a locked figure for
-the partition as a macro, which stands as pending (see ``design_review.rst``).
+Sign-off counts each ``ljpme_partition`` at the power of its own sign-off run
+(60.1 mW in run s02, from the sustained workload, SRAMs included), and draws it
+from the partition's M5 supply pins at their middle height. The top's grid
+therefore carries a VSS and VDD strap pair on M6 astride that line and an M8
+pair centred on it, with M7 straps over the partitions twice as dense as the
+core's, so that the current rises to the bumps without running along the thin M5
+pins (run records t09 and t10).
 
 
 Verification
@@ -744,3 +748,12 @@ The top-level testbench is written from this specification and checks every beat
 against its own scoreboard. Its ``workload`` run prints the three figures that
 the specification limits: ``cycles_per_atom`` (at most 8), ``spread_done_cycles``
 (at most 32) and ``readout_cycles`` (at most 2,048).
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen at commit ``b498973`` (2026-12-23), once the
+bench covered 100% of its lines and branches and the first full pass had run.
+From the freeze, coverage runs in CI, and an RTL change needs a reason from a
+report, a review finding or a failing test, named in its commit message and in
+the run table.
