@@ -98,6 +98,12 @@ set ::clock_tree_built 1
 read_modes
 in_every_mode {set_propagated_clock [all_clocks]}
 estimate_parasitics -placement
+
+# put a buffer on every input and output, so that no port meets logic or a partition pin straight
+# The whole sign-off of run t09 found 45 ports that met logic with no buffer between.
+buffer_ports -inputs -outputs
+detailed_placement
+estimate_parasitics -placement
 measure_htree $partition_clock_pins
 report_clock_figures 4_cts_tree $root_x
 
