@@ -251,6 +251,53 @@ finish-top: $(TOP_DIR)/6_final.odb
 
 .PHONY: views-top cts-top route-top finish-top picture-routed-top
 
+# hand-off views of the routed top, one corner a session, with the routed partition's views of that corner
+# The model's SDC leaves out the driving cells, which the model would otherwise count into every arc.
+TOP_HANDOFF_VIEW_DIR = $(TOP_DIR)/handoff_views
+TOP_HANDOFF_ENV = $(TOP_ENV) LIB_FILES= \
+  LIB_FILES_SS='$(SS_LIBS) $(SRAM_LIB) $(REGFILE_LIB) $(PART_VIEW_DIR)/$(PART)_ss.lib' \
+  LIB_FILES_TT='$(TT_LIBS) $(SRAM_LIB) $(REGFILE_LIB) $(PART_VIEW_DIR)/$(PART)_tt.lib' \
+  LIB_FILES_FF='$(FF_LIBS) $(SRAM_LIB) $(REGFILE_LIB) $(PART_VIEW_DIR)/$(PART)_ff.lib' \
+  VIEW_DB=$(TOP_DIR)/6_final.odb VIEW_SPEF=$(TOP_DIR)/6_final.spef VIEW_SDC=$(TOP_DIR)/abstract.sdc \
+  VIEW_DIR=$(TOP_HANDOFF_VIEW_DIR)
+
+$(TOP_DIR)/abstract.sdc: $(TOP_SDC)
+	@mkdir -p $(dir $@)
+	@grep -v "set_driving_cell" $< > $@
+
+$(TOP_HANDOFF_VIEW_DIR)/$(TOP)_%.lib: $(TOP_DIR)/6_final.odb $(TOP_DIR)/abstract.sdc flow/common/views.tcl \
+  $(PART_VIEW_DIR)/$(PART)_%.lib
+	@mkdir -p $(TOP_HANDOFF_VIEW_DIR) $(TOP_DIR)/logs
+	@echo "views: $(TOP) $*"
+	@$(TOP_HANDOFF_ENV) CORNERS=$* $(LAYOUT) -log $(TOP_DIR)/logs/views_out_$*.log flow/common/views.tcl > /dev/null \
+	  || { tail -20 $(TOP_DIR)/logs/views_out_$*.log; exit 1; }
+
+$(TOP_HANDOFF_VIEW_DIR)/$(TOP).lef: $(TOP_HANDOFF_VIEW_DIR)/$(TOP)_ss.lib
+
+# the hand-off: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC by mode, for each level
+# The top's GDS holds the partitions' layouts.
+HANDOFF_DIR = $(BUILD)/handoff
+CORNER_NAMES = ss tt ff
+handoff: finish-top views-partition $(TOP_HANDOFF_VIEW_DIR)/$(TOP).lef \
+  $(foreach corner,$(CORNER_NAMES),$(TOP_HANDOFF_VIEW_DIR)/$(TOP)_$(corner).lib)
+	@rm -rf $(HANDOFF_DIR)
+	@mkdir -p $(HANDOFF_DIR)/$(TOP) $(HANDOFF_DIR)/$(PART)
+	@cp $(TOP_DIR)/6_final.gds $(HANDOFF_DIR)/$(TOP)/$(TOP).gds
+	@cp $(TOP_DIR)/6_final.v $(HANDOFF_DIR)/$(TOP)/$(TOP).v
+	@cp $(TOP_DIR)/6_final.spef $(HANDOFF_DIR)/$(TOP)/$(TOP).spef
+	@cp $(TOP_HANDOFF_VIEW_DIR)/$(TOP).lef $(TOP_HANDOFF_VIEW_DIR)/$(TOP)_*.lib $(HANDOFF_DIR)/$(TOP)/
+	@cp constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc $(HANDOFF_DIR)/$(TOP)/
+	@cp $(PART_DIR)/6_final.gds $(HANDOFF_DIR)/$(PART)/$(PART).gds
+	@cp $(PART_DIR)/6_final.v $(HANDOFF_DIR)/$(PART)/$(PART).v
+	@cp $(PART_DIR)/6_final.spef $(HANDOFF_DIR)/$(PART)/$(PART).spef
+	@cp $(PART_VIEW_DIR)/$(PART).lef $(PART_VIEW_DIR)/$(PART)_*.lib $(HANDOFF_DIR)/$(PART)/
+	@cp constraints/$(PART).func.sdc constraints/$(PART).shift.sdc $(HANDOFF_DIR)/$(PART)/
+	@cp flow/$(TOP)/htree.tcl $(HANDOFF_DIR)/$(TOP)/
+	@cd $(HANDOFF_DIR) && find . -type f -not -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	@echo "handoff: $(HANDOFF_DIR)"; cat $(HANDOFF_DIR)/SHA256SUMS
+
+.PHONY: handoff
+
 # pictures from DEF
 $(PART_DIR)/$(PART)_placed.png: $(PART_DIR)/3_place.odb flow/common/picture.tcl
 	DEF_FILE=$(PART_DIR)/3_place.def IMAGE_FILE=$@ ADDITIONAL_LEFS='$(SRAM_LEF)' $(VIEWER) flow/common/picture.tcl > $(PART_DIR)/logs/picture.log
@@ -291,11 +338,11 @@ CI_CORES = 8
 ci:
 	@$(MAKE) --no-print-directory -k ci-function ci-model ci-flow eq-partition ci-early ci-targets ci-targets-fault
 
-# bench and mutants of both levels
+# bench, coverage (from the RTL freeze) and mutants of both levels
 # The partition is tested where it stands, by the top's bench, whose runs its mutant check repeats unchanged first.
 ci-function:
 	@echo "ci: bench and mutants of $(TOP)"
-	@signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(CI_DIR)/signoff/$(TOP)
+	@signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_DIR)/signoff/$(TOP)
 	@echo "ci: mutants of $(PART)"
 	@signoff run signoff/$(PART).toml --only lock,design,mutants -j $(CI_CORES) --out $(CI_DIR)/signoff/$(PART)
 
@@ -486,7 +533,15 @@ own-flat:
 own-checks:
 	@$(MAKE) --no-print-directory -k own-levels own-clocks own-flat own-reset-unknown own-scan
 
-.PHONY: own-scan-partition own-scan-top own-scan own-reset-unknown own-levels own-clocks own-clocks-ss own-clocks-ff \
+# the whole sign-off: both levels from a clean checkout to GDS, the sign-off command on each, the partition first,
+# then the project's own checks
+SIGNOFF_CORES = 8
+signoff: finish-partition views-partition gds-partition finish-top
+	signoff run signoff/$(PART).toml -j $(SIGNOFF_CORES)
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES)
+	@$(MAKE) --no-print-directory own-checks
+
+.PHONY: signoff own-scan-partition own-scan-top own-scan own-reset-unknown own-levels own-clocks own-clocks-ss own-clocks-ff \
   own-flat own-checks
 
 # Feed each own check a broken copy, made by one edit, and pass only if the check fails where expected.
