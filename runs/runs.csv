@@ -39,3 +39,6 @@ p19,ljpme_partition,final,1.5,0.0,-1.9,,0,5644.9,57.3,sign-off slack and electri
 t09,ljpme_spreader,cts,18.1,0.0,5.1,,,,87.6,new core_registers and atom_fifo RTL; H-tree cells named apart from their nets; memories and partitions on grids of their own; M8 straps every 7.2 um
 t09,ljpme_spreader,global_route,,,,0,,,87.7,clock stage's congestion markers dropped before each route; 2 tracks over the adjusted capacity all on free tracks
 t09,ljpme_spreader,final,7.2,0.0,12.1,,0,4523.4,87.8,routed on the p19 views; hold 36.9 ps SS and 12.1 ps FF; tap spread 0.6 ps SS; flat skew 59.2 ps SS; 5295 hold cells (7.7%); sign-off static drop 1.52% VDD and 2.02% VSS at the north partitions, over the 1.5% share
+t10,ljpme_spreader,cts,17.1,0.0,7.9,,,4330.6,87.6,partitions' current fed up from their pins' middle line (M6 and M8 pairs on it; M7 doubled over the partitions and quadrupled over the memories); every top port buffered
+t10,ljpme_spreader,global_route,21.9,0.0,7.3,0,,4380.6,87.7,3 tracks over the adjusted capacity
+t10,ljpme_spreader,final,24.9,0.0,6.6,,0,4380.6,87.7,hold 28.3 ps SS and 6.6 ps FF; tap spread 0.5 ps SS; flat skew 48.2 ps SS; 2210 hold cells (3.2%); SLVT 3.8%; sign-off static drop 0.76% VDD and 0.65% VSS; port buffers pass
