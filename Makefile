@@ -13,6 +13,13 @@ SYN_DIR = $(BUILD)/syn
 PART_DIR = $(BUILD)/$(PART)
 TOP_DIR = $(BUILD)/$(TOP)
 
+# Each level's layout runs on a fixed number of threads, so that a rebuild repeats its recorded layout exactly:
+# the partition of run p19 on 4, the top of run t10 on 8.
+PART_THREADS = 4
+TOP_THREADS = 8
+$(PART_DIR)/%: NUM_CORES = $(PART_THREADS)
+$(TOP_DIR)/%: NUM_CORES = $(TOP_THREADS)
+
 # kit views: slow corner, three thresholds, standard cells ahead of macros
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 VT_NAMES = RVT LVT SLVT
