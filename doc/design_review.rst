@@ -114,9 +114,11 @@ cycles apart (S3).
        ``macro_mw`` entry overrides it, and the block's supply pins on M5 carry
        it into the top's grid. The partition's run uses the sustained
        workload, SRAMs included. The top's whole run confirmed it: each
-       ``ljpme_partition`` counted with the 60.1 mW of its own run, and the
-       top's drop then failed its 1.5% share, which stays open.
-     - top sign-off power and ir checks (``runs/t09_top_static_drop.rst``)
+       ``ljpme_partition`` counted with the 60.1 mW of its own run. The top's
+       drop first failed its 1.5% share (2.02% on t09); strap pairs on M6 and
+       M8 along the partitions' pin middles brought it to 0.76%.
+     - top sign-off power and ir checks (``runs/t09_top_static_drop.rst``,
+       ``runs/t10_top_grid_and_ports.rst``, ``runs/s04_top_signoff.rst``)
    * - S3
      - Atoms issued an odd number of cycles apart make a bank read and write in
        the same cycle.
