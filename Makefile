@@ -201,27 +201,25 @@ floorplan-top: $(TOP_DIR)/1_floorplan.odb
 power-top: $(TOP_DIR)/2_power.odb
 place-top: $(TOP_DIR)/3_place.odb
 
-# partition views from its clock tree, one corner a session, for the top's clock tree, routing and finish
-# The placed partition's views give the clock pin the whole unbuffered clock net (336 fF) and no tree inside, which
-# leaves the H-tree nothing to balance against. These take whatever clock tree database the partition has, without
-# rebuilding it, until its routed views exist.
-TOP_VIEW_DIR = $(TOP_DIR)/views
-PART_TREE_DB ?= $(PART_DIR)/4_cts.odb
-PART_CLOCK_REPORT ?= $(PART_DIR)/reports/4_cts.clock.rpt
-TOP_PART_LIB_SS ?= $(TOP_VIEW_DIR)/$(PART)_ss.lib
-TOP_PART_LIB_FF ?= $(TOP_VIEW_DIR)/$(PART)_ff.lib
-
-# the routed partition's views and layout, once they exist
-PART_ROUTED_VIEWS = $(PART_DIR)/views
-ifeq ($(words $(wildcard $(PART_ROUTED_VIEWS)/$(PART)_ss.lib $(PART_ROUTED_VIEWS)/$(PART)_ff.lib)),2)
-  TOP_PART_LIB_SS = $(PART_ROUTED_VIEWS)/$(PART)_ss.lib
-  TOP_PART_LIB_FF = $(PART_ROUTED_VIEWS)/$(PART)_ff.lib
-  PART_CLOCK_REPORT = $(PART_DIR)/reports/6_final.clock.rpt
-endif
+# The top's clock tree, routing and finish read the routed partition's views, its clock report and its GDS.
+# A clean checkout then builds the same top as a build that had the routed partition already.
+PART_CLOCK_REPORT ?= $(PART_DIR)/reports/6_final.clock.rpt
+TOP_PART_LIB_SS ?= $(PART_VIEW_DIR)/$(PART)_ss.lib
+TOP_PART_LIB_FF ?= $(PART_VIEW_DIR)/$(PART)_ff.lib
 PART_GDS = $(PART_DIR)/6_final.gds
 
+$(PART_DIR)/reports/6_final.clock.rpt: $(PART_DIR)/6_final.odb
+
+# partition views from its clock tree, one corner a session (make views-top)
+# These let the top's clock tree start before the partition is routed, with TOP_PART_LIB_SS, TOP_PART_LIB_FF and
+# PART_CLOCK_REPORT set to them on the command line. The placed partition's views give the clock pin the whole
+# unbuffered clock net (336 fF) and no tree inside, which leaves the H-tree nothing to balance against.
+TOP_VIEW_DIR = $(TOP_DIR)/views
+PART_TREE_DB ?= $(PART_DIR)/4_cts.odb
+TOP_TREE_CLOCK_REPORT = $(PART_DIR)/reports/4_cts.clock.rpt
+
 $(TOP_VIEW_DIR)/views.sha: FORCE
-	$(call stamp,$(PART_TREE_DB) $(PART_CLOCK_REPORT) $(PART_DIR)/abstract.sdc flow/$(TOP)/partition_views.tcl,$(PART_ENV))
+	$(call stamp,$(PART_TREE_DB) $(TOP_TREE_CLOCK_REPORT) $(PART_DIR)/abstract.sdc flow/$(TOP)/partition_views.tcl,$(PART_ENV))
 
 $(TOP_VIEW_DIR)/$(PART)_ss.lib: $(TOP_VIEW_DIR)/views.sha
 	@echo "layout: $(PART) slow view from its clock tree"
@@ -237,7 +235,7 @@ $(TOP_VIEW_DIR)/$(PART)_ff.lib: $(TOP_VIEW_DIR)/views.sha
 	  CORNER=ff VIEW_DIR=$(TOP_VIEW_DIR) $(LAYOUT) -log $(TOP_DIR)/logs/views_ff.log flow/$(TOP)/partition_views.tcl \
 	  > /dev/null || { tail -20 $(TOP_DIR)/logs/views_ff.log; exit 1; }
 
-views-top: $(TOP_PART_LIB_SS) $(TOP_PART_LIB_FF)
+views-top: $(TOP_VIEW_DIR)/$(PART)_ss.lib $(TOP_VIEW_DIR)/$(PART)_ff.lib
 
 # top clock tree, routing and finish, timed in both modes at the slow and fast corners
 TOP_SHIFT_SDC = constraints/ljpme_spreader.shift.sdc
@@ -254,6 +252,8 @@ $(eval $(call layout_stage,$(TOP_DIR),$(TOP),6_final,$(TOP_DIR)/5_route.odb $(TO
 
 cts-top: $(TOP_DIR)/4_cts.odb
 route-top: $(TOP_DIR)/5_route.odb
+$(TOP_DIR)/6_final.odb: | $(PART_GDS)
+
 finish-top: $(TOP_DIR)/6_final.odb
 
 .PHONY: views-top cts-top route-top finish-top picture-routed-top
