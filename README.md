@@ -43,7 +43,7 @@ Closed:
 
 Open:
 - One `make signoff` run from a clean checkout, which rebuilds both levels and repeats both sign-offs and the own checks.
-- The mutant check's five survivors (run record m01).
+- Eight surviving mutants, four of the top's check and four of the partition's, each shown unobservable at the top's ports by an argument or an exhaustive sweep (run record m01). A ninth, of the atom FIFO's ready, is now killed by a bench check.
 - Thin margins: partition hold at FF (+0.08 ps, on a scan input) and partition port skew (28 ps against 30 ps). The top's hold at FF is +6.1 ps.
 
 `signoff/pending` is empty.
