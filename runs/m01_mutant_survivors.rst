@@ -218,7 +218,8 @@ was run again on the new bench (``--only lock,bench,coverage,mutants,gatesim,fau
 killed 94 and left 17, 21, 25 and 96, as above.
 
 The signature and the probe of the partition's survivors ran in a scratch copy and are not part of the
-bench, and they cover only the bench's stimulus. The partition's mutant check was not run again. Scan
+bench, and they cover only the bench's stimulus. The partition's mutant check ran again in the clean sign-off of run s05, on the
+same bench, and left the same four. Scan
 shift was not exercised, since the bench holds ``scan_en`` low. Under one-cycle core resets the RTL
 failed two runs, among them with ``AXI write channel ready at cycle 3659 with the core in reset or
 clearing``, and that was not followed up because the reset is below the minimum.

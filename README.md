@@ -6,14 +6,14 @@ The grid spreader is the LJ-PME dispersion block of the Shediac-PME molecular dy
 
 The picture is the placed top of run t10 (before the clock tree), drawn by `make readme-picture` (it is generated; the rule and `flow/common/picture.tcl` are its generator).
 
-**Status: both levels pass their whole sign-off.** `ljpme_partition` gives SIGNOFF PASS on layout p19 (run s02) and `ljpme_spreader` gives SIGNOFF PASS on layout t10 over it (run s04), and the project's own checks pass on t10. Each level was signed off in a run of its own on layouts built step by step; a single `make signoff` from a clean checkout has not yet been run (see below). Layout figures come from commit `7561de4`, records from the commit that adds `runs/s04_top_signoff.rst`; each figure names its run (`runs/runs.csv`, `runs/*.rst`).
+**Status: signed off.** One `make signoff` run from a clean checkout of commit `555ed3f` (run s05) rebuilt both levels bit for bit as the recorded layouts p19 and t10, gave SIGNOFF PASS for `ljpme_partition` and for `ljpme_spreader`, and passed the project's own checks. The first whole sign-offs of these layouts were runs s02 (partition) and s04 (top). Layout figures come from commit `7561de4` (t10) and the partition of `49c1ad6` (p19), which `555ed3f` rebuilds unchanged; each figure names its run (`runs/runs.csv`, `runs/*.rst`).
 
 ## Targets and measured results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | PASS, setup +11.7 ps at SS, hold +0.08 ps at FF | s02 (p19) |
-| Top sign-off | SIGNOFF PASS | PASS, setup +29.1 ps at SS, hold +6.1 ps at FF | s04 (t10) |
+| Partition sign-off | SIGNOFF PASS | PASS, setup +11.7 ps at SS, hold +0.08 ps at FF | s02, s05 (p19) |
+| Top sign-off | SIGNOFF PASS | PASS, setup +29.1 ps at SS, hold +6.1 ps at FF | s04, s05 (t10) |
 | Flat timing across both levels, extracted | met | setup +7.6 ps SS; hold +25.4 ps SS, +6.0 ps FF | t10, `make own-flat` |
 | Cycles per atom, sustained | 8 | 8.0 | bench `workload` |
 | Spread-done after the last atom, worst gap | 32 cycles | 31 | bench `workload` |
@@ -40,9 +40,9 @@ Closed:
 - The partition from synthesis to GDS and views, signed off (`runs/s02_partition_signoff.rst`).
 - The top with its H-tree (`flow/ljpme_spreader/htree.tcl`), clock trees, routing and GDS, signed off (`runs/s04_top_signoff.rst`, `runs/t10_top_grid_and_ports.rst`), and the project's own checks (`make own-checks`: scan shift through all 44 chains, four-state reset, clock figures, cell mix, flat timing), which pass on t10.
 - The hand-off views of both levels (`make handoff`).
+- One `make signoff` run from a clean checkout (`runs/s05_clean_signoff.rst`).
 
-Open:
-- One `make signoff` run from a clean checkout, which rebuilds both levels and repeats both sign-offs and the own checks.
+Open, or listed as weak:
 - Eight surviving mutants, four of the top's check and four of the partition's, each shown unobservable at the top's ports by an argument or an exhaustive sweep (run record m01). A ninth, of the atom FIFO's ready, is now killed by a bench check.
 - Thin margins: partition hold at FF (+0.08 ps, on a scan input) and partition port skew (28 ps against 30 ps). The top's hold at FF is +6.1 ps.
 
