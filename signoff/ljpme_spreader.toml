@@ -1,4 +1,5 @@
-include = "signoff/ljpme_spreader.limits.toml"
+# The bump array feeds the drop analysis: the power grid stage writes it (make power-sources).
+include = ["signoff/ljpme_spreader.limits.toml", "signoff/ljpme_spreader.sources.toml"]
 design = "designs/ljpme_spreader.json"
 related_clocks = [["core_clk", "axi_clk"]]
 

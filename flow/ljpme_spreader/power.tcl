@@ -84,7 +84,7 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 4.32 -offset 1.08
 add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 8.64 -offset 2.16
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.88 -offset 2.72
 add_pdn_stripe -grid core -layer M8 -width $top_strap_width -pitch $m8_pitch {*}$m8_straps
-add_pdn_stripe -grid core -layer M9 -width $top_strap_width -pitch $top_strap_pitch {*}$m9_straps
+add_pdn_stripe -grid core -layer M9 -width $bump_strap_width -pitch $top_strap_pitch {*}$m9_straps
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -202,7 +202,7 @@ foreach bump $bumps {
   puts $channel [format "%s, %.3f, %.3f, %.1f" {*}$bump $bump_size]
 }
 close $channel
-set pad_points {-6.4 -3.2 0.0 3.2 6.4}
+set pad_points [lmap fraction {-0.4 -0.2 0.0 0.2 0.4} {expr {$fraction * $bump_size}}]
 set channel [open $::env(RESULTS_DIR)/power_sources.toml w]
 foreach net {VDD VSS} {
   set points {}

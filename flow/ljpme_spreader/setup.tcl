@@ -41,12 +41,14 @@ set clock_port core_clk
 set supply_pin_layer M9
 set htree_gap 4.0
 
-# Bumps of one rail stand 43.2 um apart, three strap pairs of M8 and M9, so that every bump sits on a strap of its
-# own rail, and the two rails interleave at 30.5 um, which a micro-bump process can make. Fed over every M9 strap
-# instead, the top dropped only 0.7% less, so a closer pitch would not pay.
-set bump_pitch 43.2
-set bump_size 16.0
+# Bumps of one rail stand 28.8 um apart, three M9 strap pairs to a bump pitch, so that every bump sits on a strap
+# of its own rail, and the two rails interleave at 20.4 um, which a fine-pitch micro-bump process can make. Fed at
+# bumps 43.2 um apart on 1.6 um M9 straps, sign-off read 1.57% on VDD and 1.87% on VSS on run t10, against the
+# top's 1.5%: the register files at the west edge took their VSS current 30 um along M8 from the first VSS column.
+set bump_pitch 28.8
+set bump_size 12.0
 set top_strap_width 1.6
+set bump_strap_width 3.6
 
 # scan
 set scan_chains 4
