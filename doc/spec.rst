@@ -732,6 +732,13 @@ pair centred on it, with M7 straps over the partitions twice as dense as the
 core's, so that the current rises to the bumps without running along the thin M5
 pins (run records t09 and t10).
 
+Sign-off feeds each rail at the top's bump array (``signoff/ljpme_spreader.sources.toml``,
+written by the power grid stage), not over whole M9 straps. The bumps of one rail
+stand 28.8 um apart, and the two rails interleave at 20.4 um, with 12 um pads on
+M9 straps 3.6 um wide. At 43.2 um the register files at the west edge dropped
+1.87% on VSS, because their current ran 30 um along M8 from the first VSS column
+(run record t11).
+
 
 Verification
 ============

@@ -42,3 +42,6 @@ t09,ljpme_spreader,final,7.2,0.0,12.1,,0,4523.4,87.8,routed on the p19 views; ho
 t10,ljpme_spreader,cts,17.1,0.0,7.9,,,4330.6,87.6,partitions' current fed up from their pins' middle line (M6 and M8 pairs on it; M7 doubled over the partitions and quadrupled over the memories); every top port buffered
 t10,ljpme_spreader,global_route,21.9,0.0,7.3,0,,4380.6,87.7,3 tracks over the adjusted capacity
 t10,ljpme_spreader,final,24.9,0.0,6.6,,0,4380.6,87.7,hold 28.3 ps SS and 6.6 ps FF; tap spread 0.5 ps SS; flat skew 48.2 ps SS; 2210 hold cells (3.2%); SLVT 3.8%; sign-off static drop 0.76% VDD and 0.65% VSS; port buffers pass
+t11,ljpme_spreader,cts,17.9,0.0,8.3,,,4330.9,87.7,bump array of 28.8 um per rail on M9 straps 3.6 um wide; sign-off fed at the bumps
+t11,ljpme_spreader,global_route,28.1,0.0,6.7,0,,4448.0,87.7,3 tracks over the adjusted capacity
+t11,ljpme_spreader,final,26.1,0.0,5.4,,0,4448.0,87.7,hold 24.7 ps SS and 5.4 ps FF; tap spread 0.4 ps SS; flat skew 51.1 ps SS; 3390 hold cells (4.7%); SLVT 3.8%
