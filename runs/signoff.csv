@@ -17,15 +17,15 @@ ljpme_partition,wire_length_um,486469
 ljpme_spreader,bench_cycles_per_atom,8
 ljpme_spreader,bench_readout_cycles,2048
 ljpme_spreader,bench_spread_done_cycles,31
-ljpme_spreader,cell_area_um2,4162.12
+ljpme_spreader,cell_area_um2,4229.57
 ljpme_spreader,core_area_um2,145066
 ljpme_spreader,die_area_um2,148431
 ljpme_spreader,excepted_endpoints,0
 ljpme_spreader,exceptions,2
-ljpme_spreader,hold_slack_ns,0.006139
+ljpme_spreader,hold_slack_ns,0.00768
 ljpme_spreader,period_ns,1
-ljpme_spreader,power_mw,266.784
-ljpme_spreader,setup_slack_ns,0.029081
+ljpme_spreader,power_mw,266.684
+ljpme_spreader,setup_slack_ns,0.037181
 ljpme_spreader,synth_cells,20020
 ljpme_spreader,timed_endpoints,28998
-ljpme_spreader,wire_length_um,298347
+ljpme_spreader,wire_length_um,299381
