@@ -38,3 +38,7 @@ The mutant checks ran on the bench of run record m01 and left the survivors list
 and 96 of the top's check, 6, 10, 96 and 109 of the partition's.
 
 The DRC deck ran on its sample of 311 of the top's 1,551 windows, as in s04.
+
+This run's configuration fed the top's drop over each rail's whole M9 straps. Fed at the bump array, as
+from run t11 on, t10 read 1.57% on VDD and 1.87% on VSS against the top's 1.5% (run record t11), so s05
+stands for the rebuild and the other checks, and run s06 for the top's drop.

@@ -6,27 +6,27 @@ The grid spreader is the LJ-PME dispersion block of the Shediac-PME molecular dy
 
 The picture is the placed top of run t10 (before the clock tree), drawn by `make readme-picture` (it is generated; the rule and `flow/common/picture.tcl` are its generator).
 
-**Status: signed off.** One `make signoff` run from a clean checkout of commit `555ed3f` (run s05) rebuilt both levels bit for bit as the recorded layouts p19 and t10, gave SIGNOFF PASS for `ljpme_partition` and for `ljpme_spreader`, and passed the project's own checks. The first whole sign-offs of these layouts were runs s02 (partition) and s04 (top). Layout figures come from commit `7561de4` (t10) and the partition of `49c1ad6` (p19), which `555ed3f` rebuilds unchanged; each figure names its run (`runs/runs.csv`, `runs/*.rst`).
+**Status: both levels pass their whole sign-off; the clean rebuild of the final top is not yet complete.** `ljpme_partition` gives SIGNOFF PASS on layout p19 (runs s02 and s05). `ljpme_spreader` gives SIGNOFF PASS on layout t11 over it (run s06), with the drop fed at the top's bump array, and the project's own checks pass on t11. One `make signoff` from a clean checkout of commit `555ed3f` (run s05) rebuilt p19 and the earlier top t10 bit for bit and passed at both levels and in the own checks, but it fed the top's drop over whole M9 straps; fed at the bumps, t10 missed the top's share (1.87% on VSS), which t11 mends. A second clean run, on commit `bdceb8d`, rebuilt p19 and t11 bit for bit and passed the partition's sign-off; its top sign-off had not finished when this README was written, and its `record` check compares with the t10 rows that commit still held. Layout figures come from commits `bdceb8d` (t11) and `49c1ad6` (p19); each figure names its run (`runs/runs.csv`, `runs/*.rst`).
 
 ## Targets and measured results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Partition sign-off | SIGNOFF PASS | PASS, setup +11.7 ps at SS, hold +0.08 ps at FF | s02, s05 (p19) |
-| Top sign-off | SIGNOFF PASS | PASS, setup +29.1 ps at SS, hold +6.1 ps at FF | s04, s05 (t10) |
-| Flat timing across both levels, extracted | met | setup +7.6 ps SS; hold +25.4 ps SS, +6.0 ps FF | t10, `make own-flat` |
+| Top sign-off | SIGNOFF PASS | PASS, setup +37.2 ps at SS, hold +7.7 ps at FF | s06 (t11) |
+| Flat timing across both levels, extracted | met | setup +7.6 ps SS; hold +24.3 ps SS, +4.9 ps FF | t11, `make own-flat` |
 | Cycles per atom, sustained | 8 | 8.0 | bench `workload` |
 | Spread-done after the last atom, worst gap | 32 cycles | 31 | bench `workload` |
 | Grid readout | 2,048 cycles | 2,048 | bench `workload` |
-| H-tree tap arrival spread | 15 ps | 0.5 ps SS, 0.4 ps FF | t10 |
-| Clock pin to any flop | 595 ps | 499.3 ps SS | t10 |
-| Core skew, flat | 100 ps | 48.2 ps SS, 34.6 ps FF | t10 |
-| SLVT share per level | 25% | partition 8.8%, top 3.8% | p19, t10 |
-| Hold buffers per level | 10% of cell area | partition 3.2%, top 3.2% | p19, t10 |
+| H-tree tap arrival spread | 15 ps | 0.4 ps SS, 0.5 ps FF | t11 |
+| Clock pin to any flop | 595 ps | 500.7 ps SS | t11 |
+| Core skew, flat | 100 ps | 47.7 ps SS, 34.5 ps FF | t11 |
+| SLVT share per level | 25% | partition 8.8%, top 3.8% | p19, t11 |
+| Hold buffers per level | 10% of cell area | partition 3.2%, top 4.7% | p19, t11 |
 | Static IR drop, partition share | 1.0% | 0.34% | s02 |
-| Static IR drop, top share | 1.5% | 0.76% VDD, 0.65% VSS | s04 |
+| Static IR drop, top share, fed at the bumps | 1.5% | 0.72% VDD, 1.12% VSS | s06 |
 | Partition starting utilization | 53% | 52.97% | CI target check |
-| Planned cells: partition, top | 28,000, 11,000 | 33,415, 20,020 (synthesized) | s01, s04 |
+| Planned cells: partition, top | 28,000, 11,000 | 33,415, 20,020 (synthesized) | s01, s06 |
 
 Figures through the SRAMs rest on their typical-only views, and the SRAM power on the specification's per-macro figures, so they are estimates.
 
@@ -38,13 +38,14 @@ Closed:
 - The RTL of both levels, with `LANES` = 2 chosen by the cell count (`runs/s01_lanes.rst`), frozen at commit `b498973` (the specification, section RTL freeze). Later RTL changes need a reason from a report, a review finding or a failing test.
 - The self-checking top-level testbench (`tb/`), whose 12 runs pass, with coverage of 100% of lines and branches (in CI from the freeze) and mutants above their bars.
 - The partition from synthesis to GDS and views, signed off (`runs/s02_partition_signoff.rst`).
-- The top with its H-tree (`flow/ljpme_spreader/htree.tcl`), clock trees, routing and GDS, signed off (`runs/s04_top_signoff.rst`, `runs/t10_top_grid_and_ports.rst`), and the project's own checks (`make own-checks`: scan shift through all 44 chains, four-state reset, clock figures, cell mix, flat timing), which pass on t10.
+- The top with its H-tree (`flow/ljpme_spreader/htree.tcl`), clock trees, routing and GDS, signed off with the drop fed at its bump array (`runs/s06_top_signoff.rst`, `runs/t11_top_bump_sources.rst`; the first passing run was s04 on t10, `runs/t10_top_grid_and_ports.rst`), and the project's own checks (`make own-checks`: scan shift through all 44 chains, four-state reset, clock figures, cell mix, flat timing), which pass on t11.
 - The hand-off views of both levels (`make handoff`).
-- One `make signoff` run from a clean checkout (`runs/s05_clean_signoff.rst`).
+- One `make signoff` run from a clean checkout on t10 (`runs/s05_clean_signoff.rst`).
 
 Open, or listed as weak:
+- One clean `make signoff` of the final layouts that passes whole: the run on `bdceb8d` repeats t11 bit for bit but is not complete (see the status above).
 - Eight surviving mutants, four of the top's check and four of the partition's, each shown unobservable at the top's ports by an argument or an exhaustive sweep (run record m01). A ninth, of the atom FIFO's ready, is now killed by a bench check.
-- Thin margins: partition hold at FF (+0.08 ps, on a scan input) and partition port skew (28 ps against 30 ps). The top's hold at FF is +6.1 ps.
+- Thin margins: partition hold at FF (+0.08 ps, on a scan input) and partition port skew (28 ps against 30 ps). The top's hold at FF is +7.7 ps.
 
 `signoff/pending` is empty.
 
@@ -57,7 +58,7 @@ The test command is `make ci`; CI calls it through `.ci/run`. It runs, in about 
 - `signoff run --early` on both levels,
 - the floorplan and scan target check, and the same check on three broken copies, where it must fail.
 
-Other targets: `make signoff` (both levels from a clean checkout to GDS, the sign-off command on each, then the own checks), `make finish-partition views-partition` and `make finish-top` (each level to GDS), `make handoff` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of each level, in `build/handoff/`), `make own-checks` (the project's own checks on the routed levels), `make count` (cell counts at one and two lanes), `make readme-picture`. The whole sign-off of a level is `signoff run signoff/NAME.toml`, partition first.
+Other targets: `make signoff` (both levels from a clean checkout to GDS, the sign-off command on each, then the own checks), `make finish-partition views-partition` and `make finish-top` (each level to GDS), `make handoff` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of each level, in `build/handoff/`), `make own-checks` (the project's own checks on the routed levels), `make power-sources` (the top's bump array for sign-off's drop, `signoff/ljpme_spreader.sources.toml`), `make count` (cell counts at one and two lanes), `make readme-picture`. The whole sign-off of a level is `signoff run signoff/NAME.toml`, partition first.
 
 The design needs the machine's `signoff` command, which is the project's sign-off (only SIGNOFF PASS is signed off), and the synthesis, layout, simulation and equivalence tools named in `tools/README.rst`, with Verilator, OpenROAD, Yosys and Python 3 and the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`). `build/` holds every result and is not committed.
 
