@@ -116,9 +116,11 @@ cycles apart (S3).
        workload, SRAMs included. The top's whole run confirmed it: each
        ``ljpme_partition`` counted with the 60.1 mW of its own run. The top's
        drop first failed its 1.5% share (2.02% on t09); strap pairs on M6 and
-       M8 along the partitions' pin middles brought it to 0.76%.
+       M8 along the partitions' pin middles, and a finer bump array, brought
+       it to 0.72% on VDD and 1.12% on VSS, fed at the bumps (run s06).
      - top sign-off power and ir checks (``runs/t09_top_static_drop.rst``,
-       ``runs/t10_top_grid_and_ports.rst``, ``runs/s04_top_signoff.rst``)
+       ``runs/t10_top_grid_and_ports.rst``, ``runs/t11_top_bump_sources.rst``,
+       ``runs/s06_top_signoff.rst``)
    * - S3
      - Atoms issued an odd number of cycles apart make a bank read and write in
        the same cycle.

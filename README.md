@@ -4,7 +4,7 @@ The grid spreader is the LJ-PME dispersion block of the Shediac-PME molecular dy
 
 ![Placed top: west strip with the coefficient table and the atom FIFO, four partitions as abstracts, east strip](doc/layout.png)
 
-The picture is the placed top of run t10 (before the clock tree), drawn by `make readme-picture` (it is generated; the rule and `flow/common/picture.tcl` are its generator).
+The picture is the placed top of run t10, whose placement run t11 repeats (before the clock tree), drawn by `make readme-picture` (it is generated; the rule and `flow/common/picture.tcl` are its generator).
 
 **Status: signed off.** One `make signoff` from a clean checkout of commit `bdceb8d` (run s07) rebuilt the partition p19 and the top t11 bit for bit, gave SIGNOFF PASS for `ljpme_partition` and for `ljpme_spreader`, with the top's drop fed at its bump array, and passed the project's own checks. The first whole sign-offs of these layouts were runs s02 (partition) and s06 (top). Layout figures come from commits `bdceb8d` (t11) and `49c1ad6` (p19); each figure names its run (`runs/runs.csv`, `runs/*.rst`).
 
