@@ -74,8 +74,9 @@ cd "$work"
 status=0
 eqcheck --config job.yaml > run.log 2>&1 || status=$?
 tail -5 run.log
-if [ "$status" -ne 0 ]; then
-  echo "equivalence: FAIL (exit $status), see $work/run.log"
-  exit 1
-fi
+case $status in
+  0) ;;
+  1) echo "equivalence: FAIL, not equivalent, see $work/run.log"; exit 1 ;;
+  *) echo "equivalence: FAIL, no verdict (exit $status), see $work/run.log"; exit 1 ;;
+esac
 echo "equivalence: PASS"
