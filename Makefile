@@ -343,7 +343,8 @@ CI_DIR = $(BUILD)/ci
 CI_CORES = 8
 
 ci:
-	@$(MAKE) --no-print-directory -k ci-function ci-model ci-flow eq-partition ci-early ci-targets ci-targets-fault
+	@$(MAKE) --no-print-directory -k ci-function ci-model ci-flow eq-partition ci-early ci-targets ci-targets-fault \
+	  ci-check-faults
 
 # bench, coverage (from the RTL freeze) and mutants of both levels
 # The partition is tested where it stands, by the top's bench, whose runs its mutant check repeats unchanged first.
@@ -404,6 +405,62 @@ ci-targets-fault: place-partition
 	  DEF_FILE=$(FAULT_DIR)/scan_cut/3_place.def SETTINGS_FILE=flow/$(PART)/setup.tcl,scan chains)
 
 .PHONY: ci-function ci-model ci-early ci-targets ci-targets-fault
+
+# Feed the flow's own checks, the model's case check and the equivalence check broken inputs, and pass only if
+# each fails where expected and passes on the input as built.
+CHECK_FAULT_DIR = $(CI_DIR)/check_faults
+SDC_QUERY_BREAK = 's/get_ports \{scan_out\[\*\]\}/get_ports {scan_output[*]}/'
+SDC_DELAY_DROP = '/^set_output_delay .* \$$outputs$$/d'
+CASE_BREAK = 's/^expect value 2 2 1 0 621422$$/expect value 2 2 1 0 621421/'
+GATE_BREAK = '0,/^ XOR2x2_ASAP7_75t_R /s// XNOR2x2_ASAP7_75t_R /'
+
+define flow_check_fault
+	@mkdir -p $(CHECK_FAULT_DIR)/$(1)
+	@$(PART_ENV) NUM_CORES=4 FAULT=$(1) FAULT_DB=$(PART_DIR)/3_place.odb REPORTS_DIR=$(CHECK_FAULT_DIR)/$(1) $(2) \
+	  $(LAYOUT) -log $(CHECK_FAULT_DIR)/$(1)/check.log scripts/flow_check_faults.tcl > /dev/null \
+	  || { grep "^faults:\|rror" $(CHECK_FAULT_DIR)/$(1)/check.log; exit 1; }
+	@grep "^faults:" $(CHECK_FAULT_DIR)/$(1)/check.log
+endef
+
+define sed_copy
+	@mkdir -p $(dir $(3))
+	@sed -E $(1) $(2) > $(3)
+	@! cmp -s $(2) $(3) || { echo "ci: the edit of $(notdir $(2)) changed nothing"; exit 1; }
+endef
+
+ci-flow-faults: place-partition
+	@echo "ci: flow checks on the placed partition, as built and with a turned SRAM, a cut supply and a lost pin"
+	$(call flow_check_fault,layout,)
+	@echo "ci: constraint check with a query that matches nothing"
+	$(call sed_copy,$(SDC_QUERY_BREAK),$(PART_SDC),$(CHECK_FAULT_DIR)/query/func.sdc)
+	$(call flow_check_fault,query,FAULT_SDC=$(CHECK_FAULT_DIR)/query/func.sdc)
+	@echo "ci: constraint check with outputs left without a delay"
+	$(call sed_copy,$(SDC_DELAY_DROP),$(PART_SDC),$(CHECK_FAULT_DIR)/endpoint/func.sdc)
+	$(call flow_check_fault,endpoint,FAULT_SDC=$(CHECK_FAULT_DIR)/endpoint/func.sdc)
+
+ci-model-fault:
+	@echo "ci: model case check with one expected value changed"
+	$(call sed_copy,$(CASE_BREAK),tests/cases/two_atoms.case,$(CHECK_FAULT_DIR)/model/two_atoms.case)
+	@if python3 model/check_cases.py $(CHECK_FAULT_DIR)/model/two_atoms.case > $(CHECK_FAULT_DIR)/model/check.log; then \
+	  echo "ci: the model's case check passed a wrong value"; exit 1; fi
+	@grep -q "^FAIL two_atoms.case" $(CHECK_FAULT_DIR)/model/check.log \
+	  || { echo "ci: the model's case check failed elsewhere"; cat $(CHECK_FAULT_DIR)/model/check.log; exit 1; }
+	@grep -A1 "^FAIL" $(CHECK_FAULT_DIR)/model/check.log
+
+eq-fault: place-partition
+	@echo "equivalence: $(PART) with one XOR gate made an XNOR"
+	$(call sed_copy,$(GATE_BREAK),$(PART_DIR)/3_place.v,$(CHECK_FAULT_DIR)/equivalence/3_place.v)
+	@if REFERENCE='$(REFERENCE)' $(EQUIVALENCE) $(PART) $(CHECK_FAULT_DIR)/equivalence/3_place.v \
+	  $(SYN_DIR)/$(PART)/stages $(BUILD)/eq_fault_$(PART) '$(PART_RTL)' '$(SS_LIBS) $(SRAM_LIB)' \
+	  > $(CHECK_FAULT_DIR)/equivalence/check.log 2>&1; then \
+	  echo "ci: the equivalence check passed a changed gate"; exit 1; fi
+	@grep -q "^equivalence: FAIL, not equivalent" $(CHECK_FAULT_DIR)/equivalence/check.log \
+	  || { echo "ci: the equivalence check failed before its verdict"; tail $(CHECK_FAULT_DIR)/equivalence/check.log; exit 1; }
+	@echo "ci: the equivalence check failed on the changed gate"
+
+ci-check-faults: ci-flow-faults ci-model-fault eq-fault
+
+.PHONY: ci-flow-faults ci-model-fault eq-fault ci-check-faults
 
 # equivalence of the placed partition netlist with the RTL
 eq-partition: place-partition
@@ -615,7 +672,16 @@ own-flat-fault:
 	  own-flat-ss_func OWN_TOP_NETLIST=$(OWN_FAULT_DIR)/flat/$(notdir $(OWN_TOP_NETLIST)) FLAT_DIR=$(OWN_FAULT_DIR)/flat,\
 	  west blocks to east blocks.*FAIL)
 
-own-faults:
-	@$(MAKE) --no-print-directory -k own-levels-fault own-clocks-fault own-flat-fault own-reset-unknown-fault own-scan-fault
+BUMP_MOVE = sed -E '0,/\["M9", ([0-9.]+), ([0-9.]+)\]/s//["M9", \1, 0.000]/'
 
-.PHONY: own-scan-fault own-reset-unknown-fault own-levels-fault own-clocks-fault own-flat-fault own-faults
+own-power-sources-fault:
+	$(call own_fault,one bump moved to the die's edge,power_sources,$(BUMP_MOVE),$(POWER_SOURCES),\
+	  check-power-sources POWER_SOURCES=$(OWN_FAULT_DIR)/power_sources/$(notdir $(POWER_SOURCES)),\
+	  differs from the top's grid)
+
+own-faults:
+	@$(MAKE) --no-print-directory -k own-levels-fault own-clocks-fault own-flat-fault own-reset-unknown-fault own-scan-fault \
+	  own-power-sources-fault
+
+.PHONY: own-scan-fault own-reset-unknown-fault own-levels-fault own-clocks-fault own-flat-fault own-power-sources-fault \
+  own-faults
