@@ -53,5 +53,11 @@ Router violations                      0             0
 =====================================  ============  ============
 
 Placement was the same as t10's, but the clock stage came out differently, and it added more hold cells.
-The flow's own drop estimate, at the slow corner with one point a bump, reads 3.50% on VDD and 3.90% on
-VSS; sign-off judges at the typical corner with the workload's activity.
+The flow's own drop estimate, at the slow corner from 12 um sources at the bumps, reads 3.50% on VDD and
+3.90% on VSS, against sign-off's 0.72% and 1.12% (run s06). The two do not price the same load. The
+estimate counts 186 mW: each partition at its SRAMs' 32 mW, and the top's own cells at 58 mW with the
+default activity at 0.63 V. Sign-off counts 266.7 mW at the typical corner on the workload: each partition
+at 60.1 mW, which leaves about 26 mW for the top's own cells. The estimate's worst VDD node
+(``u_scheduler.u_weights_z``, 28.5 um, 237.9 um) lies in the top's own logic, midway between the VDD bump
+columns at x = 15.0 um and 43.8 um, where it counts about twice the workload's current at a 10% lower
+supply. Its average drop is 1.5 mV. The two analyses were not compared node by node.
