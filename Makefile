@@ -616,12 +616,13 @@ check-power-sources: $(TOP_DIR)/sources.toml
 .PHONY: power-sources check-power-sources
 
 # the whole sign-off: both levels from a clean checkout to GDS, the sign-off command on each, the partition first,
-# then the project's own checks
+# then the project's own checks, and each of them on a broken copy
 SIGNOFF_CORES = 8
 signoff: finish-partition views-partition gds-partition finish-top check-power-sources
 	signoff run signoff/$(PART).toml -j $(SIGNOFF_CORES)
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES)
 	@$(MAKE) --no-print-directory own-checks
+	@$(MAKE) --no-print-directory own-faults
 
 .PHONY: signoff own-scan-partition own-scan-top own-scan own-reset-unknown own-levels own-clocks own-clocks-ss own-clocks-ff \
   own-flat own-checks
@@ -667,10 +668,14 @@ own-clocks-fault:
 	  own-clocks-ss OWN_TOP_NETLIST=$(OWN_FAULT_DIR)/clocks/$(notdir $(OWN_TOP_NETLIST)) FLAT_DIR=$(OWN_FAULT_DIR)/clocks,\
 	  H-tree tap arrival spread.*FAIL)
 
+# Clock an east block from a leaf of the west strip's tree, about 190 ps late, so that its paths to the east strip
+# miss setup.
+CLOCK_TO_WEST_LEAF = sed -E '0,/\.core_clk\(htree_drop_east\)/s//.core_clk(clknet_leaf_0_clock_tap_west)/'
+
 own-flat-fault:
-	$(call own_fault,one block clocked from the tree's feed,flat,$(CLOCK_TO_FEED),$(OWN_TOP_NETLIST),\
+	$(call own_fault,one east block clocked from a west strip leaf,flat,$(CLOCK_TO_WEST_LEAF),$(OWN_TOP_NETLIST),\
 	  own-flat-ss_func OWN_TOP_NETLIST=$(OWN_FAULT_DIR)/flat/$(notdir $(OWN_TOP_NETLIST)) FLAT_DIR=$(OWN_FAULT_DIR)/flat,\
-	  west blocks to east blocks.*FAIL)
+	  east blocks to east strip, setup.*FAIL)
 
 BUMP_MOVE = sed -E '0,/\["M9", ([0-9.]+), ([0-9.]+)\]/s//["M9", \1, 0.000]/'
 
