@@ -38,7 +38,7 @@ Closed:
 - The RTL of both levels, with `LANES` = 2 chosen by the cell count (`runs/s01_lanes.rst`), frozen at commit `b498973` (the specification, section RTL freeze). Later RTL changes need a reason from a report, a review finding or a failing test.
 - The self-checking top-level testbench (`tb/`), whose 12 runs pass, with coverage of 100% of lines and branches (in CI from the freeze) and mutants above their bars.
 - The partition from synthesis to GDS and views, signed off (`runs/s02_partition_signoff.rst`).
-- The top with its H-tree (`flow/ljpme_spreader/htree.tcl`), clock trees, routing and GDS, signed off with the drop fed at its bump array (`runs/s06_top_signoff.rst`, `runs/t11_top_bump_sources.rst`; the first passing run was s04 on t10, `runs/t10_top_grid_and_ports.rst`), and the project's own checks (`make own-checks`: scan shift through all 44 chains, four-state reset, clock figures, cell mix, flat timing), which pass on t11. Each own check, and each check of the flow, fails on a broken copy of its input (`runs/f02_check_faults.rst`).
+- The top with its H-tree (`flow/ljpme_spreader/htree.tcl`), clock trees, routing and GDS, signed off with the drop fed at its bump array (`runs/s06_top_signoff.rst`, `runs/t11_top_bump_sources.rst`; the first passing run was s04 on t10, `runs/t10_top_grid_and_ports.rst`), and the project's own checks (`make own-checks`: scan shift through all 44 chains, four-state reset, clock figures, cell mix, flat timing), which pass on t11. Each own check, and the flow's checks on the placed partition, fail on a broken copy of their input (`runs/f02_check_faults.rst`).
 - The hand-off views of both levels (`make handoff`).
 - One `make signoff` run from a clean checkout of the final layouts (`runs/s07_clean_signoff.rst`). An earlier one, on t10 (`runs/s05_clean_signoff.rst`), fed the top's drop over whole M9 straps; fed at the bumps, t10 missed the top's share, which t11 mends.
 
