@@ -6,14 +6,14 @@ The grid spreader is the LJ-PME dispersion block of the Shediac-PME molecular dy
 
 The picture is the placed top of run t10, whose placement run t11 repeats (before the clock tree), drawn by `make readme-picture` (it is generated; the rule and `flow/common/picture.tcl` are its generator).
 
-**Status: signed off.** One `make signoff` from a clean checkout of commit `bdceb8d` (run s07) rebuilt the partition p19 and the top t11 bit for bit, gave SIGNOFF PASS for `ljpme_partition` and for `ljpme_spreader`, with the top's drop fed at its bump array, and passed the project's own checks. The first whole sign-offs of these layouts were runs s02 (partition) and s06 (top). Layout figures come from commits `bdceb8d` (t11) and `49c1ad6` (p19); each figure names its run (`runs/runs.csv`, `runs/*.rst`).
+**Status: signed off.** One `make signoff` from a clean checkout of commit `c3d701a` (run s08, as run s07 on `bdceb8d` before it) rebuilt the partition p19 and the top t11 bit for bit, gave SIGNOFF PASS for `ljpme_partition` and for `ljpme_spreader`, with the top's drop fed at its bump array, and passed the project's own checks and their fault runs. The first whole sign-offs of these layouts were runs s02 (partition) and s06 (top). Layout figures come from commits `bdceb8d` (t11) and `49c1ad6` (p19); each figure names its run (`runs/runs.csv`, `runs/*.rst`).
 
 ## Targets and measured results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | PASS, setup +11.7 ps at SS, hold +0.08 ps at FF | s02, s07 (p19) |
-| Top sign-off | SIGNOFF PASS | PASS, setup +37.2 ps at SS, hold +7.7 ps at FF | s06, s07 (t11) |
+| Partition sign-off | SIGNOFF PASS | PASS, setup +11.7 ps at SS, hold +0.08 ps at FF | s02, s07, s08 (p19) |
+| Top sign-off | SIGNOFF PASS | PASS, setup +37.2 ps at SS, hold +7.7 ps at FF | s06, s07, s08 (t11) |
 | Flat timing across both levels, extracted | met | setup +7.6 ps SS; hold +24.3 ps SS, +4.9 ps FF | t11, `make own-flat` |
 | Cycles per atom, sustained | 8 | 8.0 | bench `workload` |
 | Spread-done after the last atom, worst gap | 32 cycles | 31 | bench `workload` |
@@ -40,7 +40,7 @@ Closed:
 - The partition from synthesis to GDS and views, signed off (`runs/s02_partition_signoff.rst`).
 - The top with its H-tree (`flow/ljpme_spreader/htree.tcl`), clock trees, routing and GDS, signed off with the drop fed at its bump array (`runs/s06_top_signoff.rst`, `runs/t11_top_bump_sources.rst`; the first passing run was s04 on t10, `runs/t10_top_grid_and_ports.rst`), and the project's own checks (`make own-checks`: scan shift through all 44 chains, four-state reset, clock figures, cell mix, flat timing), which pass on t11. Each own check, and the flow's checks on the placed partition, fail on a broken copy of their input (`runs/f02_check_faults.rst`).
 - The hand-off views of both levels (`make handoff`).
-- One `make signoff` run from a clean checkout of the final layouts (`runs/s07_clean_signoff.rst`). An earlier one, on t10 (`runs/s05_clean_signoff.rst`), fed the top's drop over whole M9 straps; fed at the bumps, t10 missed the top's share, which t11 mends.
+- One `make signoff` run from a clean checkout of the final layouts (`runs/s07_clean_signoff.rst`), repeated with the fault runs of the own checks (`runs/s08_clean_signoff.rst`). An earlier one, on t10 (`runs/s05_clean_signoff.rst`), fed the top's drop over whole M9 straps; fed at the bumps, t10 missed the top's share, which t11 mends.
 
 Open, or listed as weak:
 - The bump array (28.8 um per rail, interleaved at 20.4 um, 12 um pads) assumes a fine-pitch micro-bump process, which the specification does not state.
