@@ -1,4 +1,4 @@
-# Side of each top register, from the routed top
+# Side of each top register and clock gate, from the routed top
 
 read_db $::env(DB_FILE)
 set block [ord::get_db_block]
@@ -23,7 +23,7 @@ if {$west_edge eq ""} {
 }
 set middle [expr {($west_edge + $east_edge) / 2}]
 
-# Registers west of the west column are the west strip's, east of the east column the east strip's
+# Cells west of the west column are the west strip's, east of the east column the east strip's
 set channel [open $::env(SIDES_FILE) w]
 foreach entry $blocks {
   lassign $entry name x
@@ -32,7 +32,7 @@ foreach entry $blocks {
 set counts [dict create west 0 east 0 middle 0]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || ![string match SDF* [$master getName]]} {
+  if {[$master isBlock] || ![regexp {^(SDF|ICG)} [$master getName]]} {
     continue
   }
   set box [$inst getBBox]
