@@ -485,6 +485,10 @@ count:
 	    $$(awk '/^flops/{print $$2}' $$report) $$(awk '/^slvt_share_pct/{print $$2}' $$report); \
 	done
 
+# placed cells of each routed level, by origin
+placed-cells:
+	@scripts/placed_cells.sh $(PART_FINAL).v $(TOP_FINAL).v
+
 clean-partition:
 	rm -rf $(PART_DIR) $(SYN_DIR)/$(PART)
 
@@ -617,10 +621,12 @@ check-power-sources: $(TOP_DIR)/sources.toml
 
 # the whole sign-off: both levels from a clean checkout to GDS, the sign-off command on each, the partition first,
 # then the project's own checks, and each of them on a broken copy
+# 'make signoff RELEASE=1' applies the release bars, under which no item may be open.
 SIGNOFF_CORES = 8
+SIGNOFF_FLAGS = -j $(SIGNOFF_CORES) $(if $(filter 1,$(RELEASE)),--release)
 signoff: finish-partition views-partition gds-partition finish-top check-power-sources
-	signoff run signoff/$(PART).toml -j $(SIGNOFF_CORES)
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES)
+	signoff run signoff/$(PART).toml $(SIGNOFF_FLAGS)
+	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS)
 	@$(MAKE) --no-print-directory own-checks
 	@$(MAKE) --no-print-directory own-faults
 
@@ -635,6 +641,8 @@ GATES_TO_SLVT = sed -E 's/ ((AND|OR|NAND|NOR|INV|BUF|AO|OA|XOR|XNOR)[0-9A-Za-z]*
 CLOCK_TO_FEED = sed -E '0,/\.core_clk\(htree_drop_east\)/s//.core_clk(htree_feed)/'
 
 # description, folder, edit, file, check with the copy, expected failure
+# A comma inside an argument is written $(comma), since call splits its arguments at commas.
+comma := ,
 define own_fault
 	@echo "own: $(1)"
 	@mkdir -p $(OWN_FAULT_DIR)/$(2)
@@ -675,7 +683,7 @@ CLOCK_TO_WEST_LEAF = sed -E '0,/\.core_clk\(htree_drop_east\)/s//.core_clk(clkne
 own-flat-fault:
 	$(call own_fault,one east block clocked from a west strip leaf,flat,$(CLOCK_TO_WEST_LEAF),$(OWN_TOP_NETLIST),\
 	  own-flat-ss_func OWN_TOP_NETLIST=$(OWN_FAULT_DIR)/flat/$(notdir $(OWN_TOP_NETLIST)) FLAT_DIR=$(OWN_FAULT_DIR)/flat,\
-	  east blocks to east strip, setup.*FAIL)
+	  partitions to east strip$(comma) setup.*FAIL)
 
 BUMP_MOVE = sed -E '0,/\["M9", ([0-9.]+), ([0-9.]+)\]/s//["M9", \1, 0.000]/'
 
