@@ -73,10 +73,8 @@ register near its pin. Place the west ports on the west edge, the east ports on
 the east edge, AXI4-Lite and ``core_clk`` on the north edge and scan on the south
 edge.
 
-Inside the block, the partitions are constrained with 550 ps of input delay and
-500 ps of output delay on their data ports, with input minimum -40 ps and output
-minimum 0, and 700 ps on their scan ports. These budgets matter only if you
-rebuild the top from the partition views.
+The partitions inside have budgets of their own, given under Partition port
+budgets below.
 
 
 Driving a frame
@@ -100,32 +98,154 @@ takes about 8 n cycles to spread, at most 32 cycles to spread-done after its las
 atom, and 2,048 cycles to read out with ``grid_ready`` held high.
 
 
+Clock tree
+==========
+
+``core_clk`` enters on M5 at the north edge and runs to the H-tree root buffer at
+the crossing of the channels. The H-tree is drawn by ``flow/ljpme_spreader/htree.tcl``,
+which the top's clock stage reads: a trunk on M6 along the horizontal channel to a
+buffer under each column, and drops on M7 to the four partition clock pins. Every
+tap is the same length of wire from the root. The strips' own trees branch from the
+root's feed and are balanced to the partitions' mean flop arrival.
+
+To rebuild the tree after a change of the script or of the partition's views, run
+``make finish-top``. Each stage is redone when the content of its inputs changes,
+so the clock stage, routing and finish of the top are redone and placement is
+kept.
+
+The figures below are from the flat clock check (``make own-clocks``) on the
+routed top of run t11 with the routed partitions of run p19, with extracted
+parasitics at both levels.
+
+============================================ ============ ============ ==========
+Figure                                       SS           FF           Limit
+============================================ ============ ============ ==========
+H-tree tap arrival, late                     188.2 to     118.1 to
+                                             188.7 ps     118.5 ps
+H-tree tap arrival spread                    0.4 ps       0.5 ps       15 ps
+insertion from a tap to partition flops      265 to 312   150 to 184
+                                             ps           ps
+clock pin to any flop                        500.7 ps     302.3 ps     595 ps
+flat ``core_clk`` skew, both levels          47.7 ps      34.5 ps      100 ps
+spread of the mean arrivals, strips and      14.1 ps      6.3 ps       70 ps SS,
+partitions                                                             48 ps FF
+============================================ ============ ============ ==========
+
+
+Power
+=====
+
+The block is fed from a bump array over its whole area, on M9. The bumps of one
+rail stand 28.8 um apart in both directions, and each VSS bump sits in the middle
+of four VDD bumps, so the two rails interleave at 20.4 um. The pads are 12 um
+square, and each stands on an M9 strap of its own rail, 3.6 um wide, with three
+strap pairs to a bump pitch. The run t11 array holds 176 VDD and 150 VSS bumps.
+This array assumes a fine-pitch micro-bump process, which the specification does
+not state, so confirm the pitch and the pad size with the package before you place
+the block. ``make power-sources`` writes the bump positions as the sign-off drop
+analysis reads them (``signoff/ljpme_spreader.sources.toml``).
+
+M8 carries the current across the die, and M7 and M6 bring it down to the strips'
+rails and to the partitions' M5 supply pins. Over each row of partitions an M6 and
+an M8 strap pair run along the middle line of the partitions' supply pins, and M7
+stands twice as dense over the partitions as over the strips. M6 is kept clear
+around each partition clock pin for the H-tree drops.
+
+Each partition draws 60.1 mW on the sustained workload at the typical corner, its
+SRAMs included, at its M5 supply pins (run s02). The whole block draws 266.7 mW
+(run s06). The 2.5% static drop per rail is shared out as 1.0% for the partition
+and 1.5% for the top, because their drops add.
+
+=================== ========== ============================ =========
+Level               Share      Measured, static drop        Run
+=================== ========== ============================ =========
+``ljpme_partition`` 1.0%       0.34% (2.4 mV)               s02
+``ljpme_spreader``  1.5%       0.72% VDD, 1.12% VSS         s06
+                               (7.8 mV)
+=================== ========== ============================ =========
+
+The SRAMs are counted at 4 mW for each ``fakeram_256x128`` and 1.5 mW for each
+``fakeregfile_64x64`` at full activity, which are the specification's estimates.
+
+
+Partition port budgets
+======================
+
+Each partition is constrained at its own ports as below, by mode. Every delay is
+counted from the mean arrival of ``core_clk`` at the partition's flops, which is
+256.6 ps at SS, 186.4 ps at TT and 147.2 ps at FF from its clock pin (run s08).
+Inputs are driven by a ``BUFx4_ASAP7_75t_R`` and outputs see 5 fF.
+
+==================================================== ===== ========== ========== ========== ==========
+Ports                                                Mode  Input max  Input min  Output max Output min
+==================================================== ===== ========== ========== ========== ==========
+``bcast_in_*``, ``rdo_in_*``, ``core_rst_n``,        func  550 ps     -40 ps
+``pos_x``, ``pos_y``
+``bcast_out_*``, ``rdo_out_*``                       func                        500 ps     0
+``scan_en``, ``scan_in[*]``                          func  700 ps     -40 ps
+``scan_out[*]``                                      func                        700 ps     0
+every input                                          shift 2.0 ns     -40 ps
+every output                                         shift                       2.0 ns     0
+==================================================== ===== ========== ========== ========== ==========
+
+The input minimum of -40 ps lets an input change 40 ps before the partition's mean
+clock edge. The receiving partition then carries the skew between H-tree leaves
+and the on-chip variation of the unshared tree at the fast corner. With the 8 ps
+hold uncertainty of the driving side, the budgets cover a receiving mean clock up
+to 48 ps later than the driving one. Hold does not scale with the period, so the
+shift mode keeps the same minimum. The flat timing of the block checks the real
+skew across both levels.
+
+The 550 ps and 500 ps maximums leave 80 ps of the 1.0 ns period for the channel
+wire and the skew between neighbors at the slow corner. In scan shift
+``scan_en`` is held at 1, and in the functional mode at 0.
+
+These budgets matter if you rebuild the top from the partition views. The
+specification (section Hold at the partition boundaries) derives them.
+
+
 Hand-off views
 ==============
 
-============ ======================================= ===============================================
-View         Levels                                  Use
-============ ======================================= ===============================================
-GDS          top, with the partitions merged in      the block's layout
-LEF          top and partition                       abstract for placement and routing above
-Liberty      top and partition, at each corner       timing model of the block at its ports
-netlist      top and partition                       gate-level Verilog for simulation and checks
-SPEF         top and partition                       extracted parasitics for flat timing
-SDC          top and partition, per mode             constraints of ``func`` and ``shift``
-============ ======================================= ===============================================
+``make handoff`` writes the views of both levels into ``build/handoff/``, with a
+``SHA256SUMS`` file. Each view is written from the routed database of its level,
+and each Liberty view in a session of its own, for one corner.
 
-The views are written from the routed database of each level. Flat timing of the
-block uses the top netlist with the partition netlists and the SPEF of both
-levels.
+============ ======================================= =================================================
+View         Levels                                  Written from
+============ ======================================= =================================================
+GDS          top, with the partitions merged in,     the routed database of each level
+             and the partition alone
+LEF          top and partition                       the routed database
+Liberty      top and partition, at SS, TT and FF     the routed database with its SPEF, one corner a
+                                                     session; the top's with the partition's view of
+                                                     the same corner
+netlist      top and partition                       the routed database
+SPEF         top and partition                       extraction of the routed database, one set of RC
+                                                     rules for every corner
+SDC          top and partition, ``func`` and         the constraints of each mode
+             ``shift``
+H-tree       top                                     ``flow/ljpme_spreader/htree.tcl``
+============ ======================================= =================================================
+
+The Liberty views leave out the driving cells of the SDC, which the model would
+otherwise count into every arc. Flat timing of the block uses the top netlist with
+the partition netlists and the SPEF of both levels.
+
+The SRAM macros have typical-only timing views, derated by 10% at the slow and
+fast corners. So every arc, check and slack that runs through an SRAM is an
+estimate, and so is every power figure, since the SRAMs are counted at the
+specification's per-macro power.
 
 
-Not yet signed off
-==================
+Unclocked registers in the west partitions
+==========================================
 
-No level has been routed, so every figure that comes from a layout (timing,
-IR drop, area and utilization) is still open, and so are the hand-off views.
-The outline and the die follow the placed but unrouted partition, so they may
-still move. The SRAM models are typical only, so
-any timing that rests on them stays an estimate. The top's IR analysis has no
-load for the four partitions until a power figure for the partition as a macro is
-locked in the specification's limits.
+The four partitions are identical, so each west partition holds the 224 readout
+input registers that only an east partition uses. The top ties the readout input
+valid low at the west partitions, so the clock gate of those registers never
+opens, and 448 registers in all (224 in each of ``u_part_nw`` and ``u_part_sw``)
+see no clock edge in the functional mode. They are the cost of identical
+partitions, and they draw only leakage. The flat clock check reports them
+(``make own-clocks``, "224 without a clock edge" for each west partition). In
+scan shift they shift with their chains.

@@ -387,6 +387,15 @@ the readout register (bits 447:224) and the ``rdo_in_data`` register
 (bits 223:0), with no register after them, so the two points of a beat meet in
 the same cycle.
 
+The partitions are identical, so each west partition holds a ``rdo_in_data``
+register too, of 224 flops, which only an east partition uses. The top ties
+``rdo_in_valid`` low at the west partitions, so the clock gate of that register
+never opens, and 448 flops in all (224 in each of ``u_part_nw`` and ``u_part_sw``)
+see no clock edge in the functional mode. This is the cost of identical
+partitions. The flat clock check (``make own-clocks``) reports the 224 flops of
+each west partition as without a clock edge. In scan shift they shift with their
+chains.
+
 Skid FIFO depth. The readout runs at one beat a cycle as long as ``grid_ready``
 is high, which needs a credit for every beat in flight around the loop from the
 scheduler to the port and back. The loop is counted stage by stage:
@@ -510,6 +519,54 @@ treats the other side's reset as idle. A toggle would be wrong here, because a
 reset of one side alone would make it look like a new request.
 
 
+Size
+====
+
+The requirements estimate about 123,000 placed cells: 28,000 in each partition
+and 11,000 in the top's own logic. The design has more, for four reasons that
+the estimate did not count.
+
+- The lanes' products. Each partition forms seven products of a 12-bit
+  coefficient and a 48-bit weight product in each of its two lanes, and the two
+  lanes take 22,274 of the partition's 33,415 synthesized cells.
+- Three weight generators. The top computes the x, y and z weights in three
+  copies of the B-spline weight generator, 8,377 cells in all.
+- The skid FIFO. Its 8 beats of 448 bits are 3,584 flops, most of the east
+  strip's 7,380 cells.
+- Repair at 1 GHz. Placement and timing repair, hold repair and the clock trees
+  add a third to the partition's synthesized cells and a third to the top's.
+
+=================================== ========= ============ ========= ===========
+Level                               Planned   Synthesized  Placed    Placed less
+                                                                     synthesized
+=================================== ========= ============ ========= ===========
+``ljpme_partition``, each           28,000    33,415       44,356    10,941
+``ljpme_spreader``, own cells       11,000    20,020       27,038    7,018
+block, with four partitions         123,000   153,680      204,462   50,782
+=================================== ========= ============ ========= ===========
+
+The counts are sign-off's figures of run s08 (the partition's as in run s02):
+every standard cell of the synthesized netlist, and every standard cell of the
+routed netlist, which holds no tap or fill cell. ``make placed-cells`` sorts
+the placed cells of each level by their origin:
+
+=================================================== =================== ===================
+Origin                                              ``ljpme_partition``  ``ljpme_spreader``
+=================================================== =================== ===================
+from synthesis, with timing repair's restructured   33,761              20,666
+gates and the scan stitching
+placement and timing repair buffers                 8,165               2,613
+hold buffers                                        2,249               3,390
+clock tree cells, H-tree included                   181                 369
+=================================================== =================== ===================
+
+The corrected plan is about 33,500 synthesized and 44,500 placed cells for each
+partition, and 20,000 synthesized and 27,000 placed cells for the top's own
+logic, or about 205,000 placed cells for the block. Neither level was padded or
+cut to meet the estimate. The specification's limits plan 56,000 synthesized
+cells for a partition and 22,000 for the top, and allow 1.5 times as many.
+
+
 Floorplan
 =========
 
@@ -517,7 +574,11 @@ Partition outline
 -----------------
 
 The partition outline is set by the 53% starting utilization, counted as
-standard cells and macros over the core, and by the 1.3:1 aspect.
+standard cells and macros over the core, and by the 1.3:1 aspect. The
+specification's limits hold the outline of the RTL freeze: the partition's die
+area at most 30,240 um² with a width over height from 1.25 to 1.35, and the top's
+die area at most 148,440 um². The outline below gives 30,236 um² and 1.295 for
+the partition and 148,431 um² for the top (sign-off run s08).
 
 ========================================== ==================== ===========
 Item                                       Figure               Status
@@ -674,7 +735,8 @@ margin                                          270
 The SRAM's timing model is typical only, so every figure that rests on it is an
 estimate, and the derate stands in for the missing slow corner. The placed
 partition of run p09 meets the clock with 7.9 ps of slack at the slow corner on
-estimated wires. No level has been routed yet. The lanes'
+estimated wires, and the routed partition of run p19 with 11.7 ps at SS
+(sign-off run s02). The lanes'
 multipliers (16 x 16, 32 x 16 and seven 12 x 48 with rounding) are spread over
 the lane's 5 stages to fit the same period.
 
@@ -704,10 +766,11 @@ Each of the 537 partition input bits needs about 50 ps of hold delay, which the
 port buffer and its wire provide in part. The strips' tree is balanced to the
 partitions' mean flop arrival, so the same bound covers the strip-to-partition
 paths. The SRAM inputs need 50 ps of hold at every corner as well. Hold buffers
-must stay under 10% of the standard-cell area at each level. The insertion delay
-at the fast corner is an estimate until the clock tree has been built, and flat
-timing with parasitics must show the partitions' mean arrivals within 48 ps at
-the fast corner and 70 ps at the slow one.
+must stay under 10% of the standard-cell area at each level. Flat timing with
+parasitics must show the partitions' mean arrivals within 48 ps at the fast
+corner and 70 ps at the slow one. On the routed top of run t11 the mean arrivals
+of the strips and the partitions lie within 14.1 ps at SS, and the neighbor paths
+meet hold at both corners (README, targets table).
 
 Setup across the same boundaries is shared as 550 ps of input delay and 500 ps of
 output delay at the partition ports, which leaves the partition 420 ps from an
