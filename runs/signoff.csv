@@ -5,6 +5,7 @@ ljpme_partition,bench_spread_done_cycles,31
 ljpme_partition,cell_area_um2,5531.84
 ljpme_partition,core_area_um2,29483.6
 ljpme_partition,die_area_um2,30236.4
+ljpme_partition,die_aspect,1.2947
 ljpme_partition,excepted_endpoints,0
 ljpme_partition,exceptions,2
 ljpme_partition,hold_slack_ns,7.7e-05
