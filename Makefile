@@ -330,10 +330,17 @@ $(TOP_DIR)/$(TOP)_clock.png: $(TOP_DIR)/6_final.odb flow/$(TOP)/picture.tcl
 
 picture-routed-top: $(TOP_DIR)/$(TOP)_routed.png $(TOP_DIR)/$(TOP)_clock.png
 
-# the README's picture, generated from the placed top by this rule
-doc/layout.png: $(TOP_DIR)/3_place.odb flow/common/picture.tcl
-	DEF_FILE=$(TOP_DIR)/3_place.def IMAGE_FILE=$@ PICTURE_RESOLUTION=0.6 ADDITIONAL_LEFS='$(SRAM_LEF) $(REGFILE_LEF) $(PART_LEF)' \
-	  $(VIEWER) flow/common/picture.tcl > $(TOP_DIR)/logs/readme_picture.log
+# the README's picture: the routed top with the partitions' own layout, the SRAMs and the H-tree
+PICTURE_DIR = $(BUILD)/pic
+
+doc/layout.png: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.gds $(PART_DIR)/6_final.gds flow/common/routed_picture.tcl \
+  flow/common/routed_picture.py
+	@mkdir -p $(PICTURE_DIR)
+	DEF_FILE=$(TOP_DIR)/6_final.def SHAPES_FILE=$(PICTURE_DIR)/clock_tree.txt PARTITION=$(PART) \
+	  ADDITIONAL_LEFS='$(SRAM_LEF) $(REGFILE_LEF) $(PART_LEF)' $(VIEWER) flow/common/routed_picture.tcl \
+	  > $(PICTURE_DIR)/clock_tree.log
+	python3 flow/common/routed_picture.py --top-gds $(TOP_DIR)/6_final.gds --partition-gds $(PART_DIR)/6_final.gds \
+	  --shapes $(PICTURE_DIR)/clock_tree.txt $@
 
 readme-picture: doc/layout.png
 
