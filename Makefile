@@ -608,6 +608,27 @@ own-flat:
 own-checks:
 	@$(MAKE) --no-print-directory -k own-levels own-clocks own-flat own-reset-unknown own-scan
 
+# thin margins of the routed partition, alone and in the flat top, one corner and mode a session
+# This is a report for the sign-off record, not a check.
+MARGINS_DIR = $(BUILD)/margins
+MARGINS_SCRIPT = scripts/report_thin_margins.tcl
+
+margins-%: $(SIDES_FILE)
+	@mkdir -p $(MARGINS_DIR)/flat
+	@$(PART_ENV) CORNERS=$(word 1,$(subst _, ,$*)) MODE=$(word 2,$(subst _, ,$*)) MARGINS_DIR=$(MARGINS_DIR) \
+	  LIB_FILES_SS='$(SS_LIBS) $(SRAM_LIB)' LIB_FILES_FF='$(FF_LIBS) $(SRAM_LIB)' \
+	  $(LAYOUT) -log $(MARGINS_DIR)/partition_$*.log $(MARGINS_SCRIPT) > /dev/null 2>&1 \
+	  || { tail -5 $(MARGINS_DIR)/partition_$*.log; exit 1; }
+	@grep "^margins:" $(MARGINS_DIR)/partition_$*.log
+	@$(FLAT_ENV) SCOPE=flat CORNER=$(word 1,$(subst _, ,$*)) MODE=$(word 2,$(subst _, ,$*)) \
+	  MARGINS_DIR=$(MARGINS_DIR)/flat LIB_FILES='$(FLAT_LIBS_$(word 1,$(subst _, ,$*)))' \
+	  SDC_FILE=$(SDC_$(word 2,$(subst _, ,$*))) $(LAYOUT) -log $(MARGINS_DIR)/flat/flat_$*.log $(MARGINS_SCRIPT) \
+	  > /dev/null 2>&1 || { tail -5 $(MARGINS_DIR)/flat/flat_$*.log; exit 1; }
+	@grep "^margins:" $(MARGINS_DIR)/flat/flat_$*.log
+
+margins:
+	@$(MAKE) --no-print-directory margins-ss_func margins-ss_shift margins-ff_func margins-ff_shift
+
 # the top's bumps as sign-off's power sources, written by the power grid stage
 # signoff/$(TOP).sources.toml is committed; 'make power-sources' writes it again, and 'make signoff' stops if it
 # differs from the grid that the layout was built with.
