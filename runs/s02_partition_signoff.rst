@@ -24,7 +24,7 @@ setup slack, func SS          +11.7 ps        0
 hold slack, func FF           +0.08 ps        0
 clock latency (mean)          257 ps          none at this level
 clock skew                    45 ps           100 ps
-port skew                     28 ps           30 ps
+port skew                     28 ps           50 ps
 static IR drop                0.34% (2.4 mV)  1.0%
 power on the workload         60.1 mW         none
 placed cells                  44,356          none
@@ -35,8 +35,9 @@ router violations             0               0
 
 The figures are recorded in ``runs/signoff.csv``. Two margins are thin. Hold at the fast corner is met by
 0.08 ps, on a path from ``scan_in[3]`` to the first flop of its chain, since the scan input budget leaves a
-narrow window. Port skew is 28 ps against the kit's 30 ps. Both pass; neither has room for a later change
-of the partition without a new repair.
+narrow window. Port skew is 28 ps against sign-off's 50 ps at this period (this record gave 30 ps until
+run s09 read the bar from the report). Hold has no room for a later change of the partition without a new
+repair. Run record s09 reads both margins in detail.
 
 The SRAM figures rest on their typical-only timing views, and the power on the specification's 4 mW for
 each fakeram_256x128, so both are estimates. The rtl check is a proof for all but 704 compare points,
