@@ -629,6 +629,36 @@ margins-%: $(SIDES_FILE)
 margins:
 	@$(MAKE) --no-print-directory margins-ss_func margins-ss_shift margins-ff_func margins-ff_shift
 
+# placed cells of each routed level by unit and origin, repair buffers by the net they serve, and hold cells by
+# the path they pad, at FF; a report for the run records, not a check
+CELLS_DIR = $(BUILD)/cells
+
+cell-causes-partition:
+	@mkdir -p $(CELLS_DIR)
+	@$(PART_ENV) LIB_FILES='$(FF_LIBS) $(SRAM_LIB)' CELLS_DIR=$(CELLS_DIR) \
+	  $(LAYOUT) -log $(CELLS_DIR)/$(PART).log scripts/report_cell_causes.tcl > /dev/null 2>&1 \
+	  || { tail -5 $(CELLS_DIR)/$(PART).log; exit 1; }
+	@grep "^cells:" $(CELLS_DIR)/$(PART).log | sed 's/^cells: //' > $(CELLS_DIR)/$(PART).txt
+	@echo "cells: $(CELLS_DIR)/$(PART).txt"
+
+cell-causes-top:
+	@mkdir -p $(CELLS_DIR)
+	@$(TOP_ENV) LIB_FILES='$(FF_LIBS) $(SRAM_LIB) $(REGFILE_LIB) $(PART_VIEW_DIR)/$(PART)_ff.lib' \
+	  ADDITIONAL_LEFS='$(SRAM_LEF) $(REGFILE_LEF) $(PART_VIEW_DIR)/$(PART).lef' CELLS_DIR=$(CELLS_DIR) \
+	  $(LAYOUT) -log $(CELLS_DIR)/$(TOP).log scripts/report_cell_causes.tcl > /dev/null 2>&1 \
+	  || { tail -5 $(CELLS_DIR)/$(TOP).log; exit 1; }
+	@grep "^cells:" $(CELLS_DIR)/$(TOP).log | sed 's/^cells: //' > $(CELLS_DIR)/$(TOP).txt
+	@echo "cells: $(CELLS_DIR)/$(TOP).txt"
+
+cell-causes: cell-causes-partition cell-causes-top
+
+# power of each signed-off level by cell group and threshold class, from the sign-off command's power run
+power-groups:
+	@python3 scripts/report_power_groups.py $(PART) --signoff $(BUILD)/signoff
+	@python3 scripts/report_power_groups.py $(TOP) --signoff $(BUILD)/signoff
+
+.PHONY: cell-causes cell-causes-partition cell-causes-top power-groups
+
 # the top's bumps as sign-off's power sources, written by the power grid stage
 # signoff/$(TOP).sources.toml is committed; 'make power-sources' writes it again, and 'make signoff' stops if it
 # differs from the grid that the layout was built with.

@@ -52,3 +52,16 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the RTL ties the scan outputs low, and the layout swaps in scan flops and stitches the chains after placement"
+
+# goals of release 1.1, set from the causes in run record a01
+[[goal]]
+figure = "cell_area_um2"
+max = 5450
+
+[[goal]]
+figure = "placed_cells"
+max = 43500
+
+[[goal]]
+figure = "power_mw"
+max = 50.0

@@ -73,3 +73,16 @@ reason = "bits 63:62 of the atom record are reserved and ignored; the streamer's
 what = "unread_input"
 names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
 reason = "every register is a full 32-bit word and there is no WSTRB, so the byte offset in address bits 1:0 is ignored"
+
+# goals of release 1.1, set from the causes in run record a01
+[[goal]]
+figure = "cell_area_um2"
+max = 4150
+
+[[goal]]
+figure = "placed_cells"
+max = 25800
+
+[[goal]]
+figure = "power_mw"
+max = 215.0
