@@ -126,6 +126,31 @@ proc scan_stitch_chains {chains scan_in scan_out {pin_layer ""}} {
     }
     set ordered [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]
 
+    # Chain the flops of one clock net together, so that a chain crosses between clock gates once a group.
+    # Flops of different gates are clocked up to some tens of ps apart, and every crossing needs hold cells.
+    # Groups follow each other by their mean place along the serpentine.
+    set groups [dict create]
+    set places [dict create]
+    set position 0
+    foreach entry $ordered {
+      set net [[[lindex $entry 0] findITerm CLK] getNet]
+      if {$net eq "NULL"} {
+        error "scan: [[lindex $entry 0] getName] has no clock"
+      }
+      dict lappend groups [$net getName] $entry
+      dict lappend places [$net getName] $position
+      incr position
+    }
+    set group_order {}
+    dict for {name positions} $places {
+      lappend group_order [list $name [expr {[tcl::mathop::+ {*}$positions] / double([llength $positions])}]]
+    }
+    set ordered {}
+    foreach group [lsort -real -index 1 $group_order] {
+      lappend ordered {*}[dict get $groups [lindex $group 0]]
+    }
+    set crossings [expr {[dict size $groups] - 1}]
+
     set previous [scan_port_net $block "$scan_in\[$chain\]"]
     foreach entry $ordered {
       set inst [lindex $entry 0]
@@ -155,7 +180,7 @@ proc scan_stitch_chains {chains scan_in scan_out {pin_layer ""}} {
           -force_to_die_boundary
       }
     }
-    puts $report "chain $chain: [llength $ordered] flops, $scan_in\[$chain\] -> [[lindex $ordered 0 0] getName] ... [[lindex $ordered end 0] getName] -> $scan_out\[$chain\]"
+    puts $report "chain $chain: [llength $ordered] flops, $crossings clock crossings, $scan_in\[$chain\] -> [[lindex $ordered 0 0] getName] ... [[lindex $ordered end 0] getName] -> $scan_out\[$chain\]"
   }
   close $report
   puts "scan: $count flops stitched into $chains chains"
