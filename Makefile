@@ -248,7 +248,7 @@ TOP_LATE_INPUTS = $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_PART_LIB_SS) $(TOP_PART_LIB_
 
 $(eval $(call layout_stage,$(TOP_DIR),$(TOP),4_cts,$(TOP_DIR)/3_place.odb $(TOP_LATE_INPUTS) flow/$(TOP)/htree.tcl,clock,TOP_CORNER_ENV))
 $(eval $(call layout_stage,$(TOP_DIR),$(TOP),5_route,$(TOP_DIR)/4_cts.odb $(TOP_LATE_INPUTS),route,TOP_CORNER_ENV))
-$(eval $(call layout_stage,$(TOP_DIR),$(TOP),6_final,$(TOP_DIR)/5_route.odb $(TOP_LATE_INPUTS),finish,TOP_CORNER_ENV))
+$(eval $(call layout_stage,$(TOP_DIR),$(TOP),6_final,$(TOP_DIR)/5_route.odb $(TOP_LATE_INPUTS) flow/common/merge_gds.py,finish,TOP_CORNER_ENV))
 
 cts-top: $(TOP_DIR)/4_cts.odb
 route-top: $(TOP_DIR)/5_route.odb

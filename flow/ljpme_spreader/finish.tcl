@@ -86,15 +86,18 @@ if {$violations > 0} {
   error "finish: $violations routing violations, see $drc_report"
 }
 
-# stream the layout with the kit's cell layouts and, once it has one, the partition's
+# stream the layout with the kit's cell layouts and the partition's cell empty
 # The fakeram and fakeregfile have no layout in the kit, so their cells stay empty and sign-off takes them as black boxes.
+set gds $::env(RESULTS_DIR)/6_final.gds
 set cell_layouts [glob $::env(PLATFORM_DIR)/gds/asap7sc7p5t_28_{R,L,SL}_220121a.gds]
-set empty fake.*
+write_layout_gds $gds $::env(PLATFORM_DIR)/KLayout/asap7.lyt $cell_layouts "fake.*|$partition_master"
+
+# read the partition's layout into its cell, once it has one
+# The partition's GDS holds its own copies of the kit's cells and of the top's vias. The GDS writer would add their
+# shapes to the top's copies, so KLayout reads the partition in and keeps the top's copy of every cell that both hold.
 if {[file exists $::env(PART_GDS)]} {
-  lappend cell_layouts $::env(PART_GDS)
+  puts [exec klayout -b -rd top_gds=$gds -rd block_gds=$::env(PART_GDS) -r flow/common/merge_gds.py 2>@1]
 } else {
-  set empty "fake.*|$partition_master"
   puts "finish: no partition layout yet, so its cell stays empty"
 }
-write_layout_gds $::env(RESULTS_DIR)/6_final.gds $::env(PLATFORM_DIR)/KLayout/asap7.lyt $cell_layouts $empty
-puts "finish: $::env(RESULTS_DIR)/6_final.gds"
+puts "finish: $gds"
