@@ -32,18 +32,20 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
 # Broadcast, readout, reset and straps
-# Let inputs change 40 ps before the mean clock edge.
-# The partition then carries the skew between H-tree leaves at the fast corner.
+# Hold outputs until 40 ps after the mean clock edge, and let inputs change from the edge on. The driving side then
+# carries the skew between H-tree leaves at the fast corner, which its flop and port buffer cover without hold cells.
 set inputs [get_ports {core_rst_n pos_x pos_y bcast_in_* rdo_in_*}]
 set_input_delay {*}$core -max 550 $inputs
-set_input_delay {*}$core -min -40 $inputs
+set_input_delay {*}$core -min 0 $inputs
 set outputs [get_ports {bcast_out_* rdo_out_*}]
 set_output_delay {*}$core -max 500 $outputs
-set_output_delay {*}$core -min 0 $outputs
+set_output_delay {*}$core -min -40 $outputs
 
 # Scan
+# Inputs arrive by 600 ps. The path to the first flop of a chain must both hold past the -40 ps minimum at FF
+# and meet setup at SS, and at 700 ps that window was too narrow for hold repair to reach its margin.
 set inputs [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$core -max 700 $inputs
+set_input_delay {*}$core -max 600 $inputs
 set_input_delay {*}$core -min -40 $inputs
 set outputs [get_ports {scan_out[*]}]
 set_output_delay {*}$core -max 700 $outputs

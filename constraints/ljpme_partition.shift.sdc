@@ -27,9 +27,11 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
 # Every port
-# Let inputs change 40 ps before the mean clock edge, as in the functional mode.
-# Hold does not scale with the period, so the skew between H-tree leaves is the same here.
+# Hold budgets as in the functional mode, since hold does not scale with the period and the skew between H-tree
+# leaves is the same here. Broadcast and readout outputs carry the skew, and the scan inputs take it.
 set_input_delay {*}$core -max 2000 [all_inputs -no_clocks]
-set_input_delay {*}$core -min -40 [all_inputs -no_clocks]
+set_input_delay {*}$core -min 0 [all_inputs -no_clocks]
+set_input_delay {*}$core -min -40 [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$core -max 2000 [all_outputs]
 set_output_delay {*}$core -min 0 [all_outputs]
+set_output_delay {*}$core -min -40 [get_ports {bcast_out_* rdo_out_*}]

@@ -179,22 +179,31 @@ Inputs are driven by a ``BUFx4_ASAP7_75t_R`` and outputs see 5 fF.
 ==================================================== ===== ========== ========== ========== ==========
 Ports                                                Mode  Input max  Input min  Output max Output min
 ==================================================== ===== ========== ========== ========== ==========
-``bcast_in_*``, ``rdo_in_*``, ``core_rst_n``,        func  550 ps     -40 ps
+``bcast_in_*``, ``rdo_in_*``, ``core_rst_n``,        func  550 ps     0
 ``pos_x``, ``pos_y``
-``bcast_out_*``, ``rdo_out_*``                       func                        500 ps     0
-``scan_en``, ``scan_in[*]``                          func  700 ps     -40 ps
+``bcast_out_*``, ``rdo_out_*``                       func                        500 ps     -40 ps
+``scan_en``, ``scan_in[*]``                          func  600 ps     -40 ps
 ``scan_out[*]``                                      func                        700 ps     0
-every input                                          shift 2.0 ns     -40 ps
-every output                                         shift                       2.0 ns     0
+``scan_en``, ``scan_in[*]``                          shift 2.0 ns     -40 ps
+every other input                                    shift 2.0 ns     0
+``bcast_out_*``, ``rdo_out_*``                       shift                       2.0 ns     -40 ps
+every other output                                   shift                       2.0 ns     0
 ==================================================== ===== ========== ========== ========== ==========
 
-The input minimum of -40 ps lets an input change 40 ps before the partition's mean
-clock edge. The receiving partition then carries the skew between H-tree leaves
-and the on-chip variation of the unshared tree at the fast corner. With the 8 ps
-hold uncertainty of the driving side, the budgets cover a receiving mean clock up
-to 48 ps later than the driving one. Hold does not scale with the period, so the
-shift mode keeps the same minimum. The flat timing of the block checks the real
-skew across both levels.
+The broadcast and readout outputs hold for 40 ps after the partition's mean clock
+edge, and the inputs may change from the edge on. The driving partition then
+carries the skew between H-tree leaves and the on-chip variation of the unshared
+tree at the fast corner, which its output flop and port buffer cover without hold
+cells. With the 8 ps hold uncertainty of the driving side, the budgets cover a
+receiving mean clock up to 48 ps later than the driving one. The scan inputs,
+which the top drives from its own ports, keep the minimum of -40 ps on their side.
+Hold does not scale with the period, so the shift mode keeps the same minimums.
+The flat timing of the block checks the real skew across both levels.
+
+The scan inputs arrive by 600 ps in the functional mode. Their path to the first
+flop of a chain must hold past -40 ps at the fast corner and meet setup at the slow
+one, and at 700 ps (release 1.0) that window was too narrow for the hold repair to
+reach its margin.
 
 The 550 ps and 500 ps maximums leave 80 ps of the 1.0 ns period for the channel
 wire and the skew between neighbors at the slow corner. In scan shift

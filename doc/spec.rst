@@ -746,10 +746,12 @@ Hold at the partition boundaries
 The broadcast, the readout and the AXI crossings run between different branches of
 the clock tree, and at the fast corner OCV on the unshared branches works against
 hold on these short paths. Every partition port is registered, so a boundary path
-is a flop, a wire and a flop. The receiving side carries the skew: partition
-inputs have a minimum delay of -40 ps and outputs 0. With the 8 ps hold
-uncertainty of the driving side, the two checks cover a receiving mean clock up
-to 48 ps later than the driving one.
+is a flop, a wire and a flop. The driving side carries the skew: broadcast and
+readout outputs have a minimum delay of -40 ps, so they hold 40 ps past the mean
+clock edge, and inputs have 0. With the 8 ps hold uncertainty of the driving
+side, the two checks cover a receiving mean clock up to 48 ps later than the
+driving one. The scan inputs keep a minimum of -40 ps, since the top drives them
+from its own ports.
 
 ================================================ ======= ===========
 Item, fast corner                                ps      Status
@@ -762,8 +764,9 @@ allowed by the budgets, 8 + 40                   48
 margin                                           12
 ================================================ ======= ===========
 
-Each of the 537 partition input bits needs about 50 ps of hold delay, which the
-port buffer and its wire provide in part. The strips' tree is balanced to the
+An output's flop and port buffer give it 56 ps or more at the fast corner, so the
+40 ps cost no hold cells there. Carried by the inputs instead, as in release 1.0,
+the same 40 ps took 1,681 hold cells in each partition (run record a01). The strips' tree is balanced to the
 partitions' mean flop arrival, so the same bound covers the strip-to-partition
 paths. The SRAM inputs need 50 ps of hold at every corner as well. Hold buffers
 must stay under 10% of the standard-cell area at each level. Flat timing with

@@ -23,18 +23,20 @@ name = "shift"
 sdc = ["constraints/ljpme_partition.shift.sdc"]
 
 # port budgets
+# The broadcast and readout outputs hold 40 ps past the mean clock edge, so that the receiving partition's inputs
+# need no hold cells for the skew between H-tree leaves (specification, section Hold at the partition boundaries).
 [[timing.port]]
 name = ["core_*", "pos_*", "bcast_*", "rdo_*"]
 modes = ["func"]
-input_ns = [-0.04, 0.55]
-output_ns = [0.0, 0.50]
+input_ns = [0.0, 0.55]
+output_ns = [-0.04, 0.50]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-input_ns = [-0.04, 0.70]
+input_ns = [-0.04, 0.60]
 output_ns = [0.0, 0.70]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
@@ -42,8 +44,24 @@ load_ff = 5.0
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["shift"]
 input_ns = [-0.04, 2.0]
 output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["bcast_*", "rdo_*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [-0.04, 2.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
