@@ -1,20 +1,63 @@
 # Clock tree helpers
 
-# Take the given pin of every instance of a master off its net, and return the instances
-proc detach_macro_clocks {master pin} {
-  set detached {}
+# Clock gates that drive the given clock pin of a master's instances, as pairs of gate and macro
+proc macro_clock_gates {master pin} {
+  set pairs {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ne $master} {
       continue
     }
-    set iterm [$inst findITerm $pin]
-    if {[$iterm getNet] ne "NULL"} {
-      $iterm disconnect
-      lappend detached $inst
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+      error "clock: [$inst getName]/$pin is not connected"
     }
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers [$iterm getInst]
+      }
+    }
+    if {[llength $drivers] != 1 || ![string match ICG* [[[lindex $drivers 0] getMaster] getName]]} {
+      error "clock: [$inst getName]/$pin is not driven by a clock gate of its own"
+    }
+    lappend pairs [list [lindex $drivers 0] $inst]
   }
-  puts "clock: [llength $detached] $master clock pins taken off the tree"
-  return $detached
+  return $pairs
+}
+
+# Place each macro's clock gate in the channel beside the macro's clock pin, in the given size
+# The smallest gate, which the RTL places, drives an SRAM's clock pin with a slew of over 100 ps.
+proc place_macro_clock_gates {pairs pin gate_master} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $gate_master]
+  if {$master eq "NULL"} {
+    error "clock: no master $gate_master"
+  }
+  foreach pair $pairs {
+    lassign $pair gate macro
+    $gate swapMaster $master
+    set box [[$macro findITerm $pin] getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set macro_box [$macro getBBox]
+    set side [expr {abs($pin_x - [$macro_box xMin]) < abs($pin_x - [$macro_box xMax]) ? -1 : 1}]
+    set width [[$gate getMaster] getWidth]
+    $gate setLocation [expr {$pin_x + $side * 3 * $dbu - ($side < 0 ? $width : 0)}] $pin_y
+    $gate setPlacementStatus PLACED
+  }
+  puts "clock: [llength $pairs] macro clock gates placed beside their macros"
+}
+
+# Take the given pin of each instance off its net
+proc detach_clock_pins {insts pin} {
+  foreach inst $insts {
+    set iterm [$inst findITerm $pin]
+    if {[$iterm getNet] eq "NULL"} {
+      error "clock: [$inst getName]/$pin is not connected"
+    }
+    $iterm disconnect
+  }
+  puts "clock: [llength $insts] clock pins taken off the tree"
 }
 
 # Early and late rise arrival of a pin in one scene, in ps
@@ -48,7 +91,12 @@ proc place_clock_gates_at_sinks {pattern} {
     }
     set xs {}
     set ys {}
-    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    set sinks [[[$inst findITerm GCLK] getNet] getITerms]
+    set blocks [lmap iterm $sinks {[$iterm getInst] isBlock}]
+    if {[lsearch $blocks 1] >= 0} {
+      continue
+    }
+    foreach iterm $sinks {
       if {[$iterm getInst] eq $inst} {
         continue
       }
@@ -114,10 +162,11 @@ proc midway_rise_arrival {scene inst pin} {
   return [expr {($early + $late) / 2}]
 }
 
-# Hang each macro's clock pin on the ungated tree through a buffer of its own beside the pin
-# The buffer first takes the nearest tree net, which measures what buffer and wire add; it then moves to the net
-# whose arrival, with that added, comes nearest to the registers' mean less the lead.
-proc attach_macro_clocks {insts pin port scene lead buffer_master} {
+# Hang each macro's clock gate on the ungated tree through a buffer of its own beside the gate
+# Each pair is a gate and its macro. The buffer first takes the nearest tree net, which measures what buffer, wire and
+# gate add up to the macro's clock pin; it then moves to the net whose arrival, with that added, comes nearest to the
+# registers' mean less the lead.
+proc attach_macro_clocks {pairs pin macro_pin port scene lead buffer_master} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set master [[ord::get_db] findMaster $buffer_master]
@@ -132,7 +181,8 @@ proc attach_macro_clocks {insts pin port scene lead buffer_master} {
 
   # place a buffer in the channel that each pin faces, on the nearest tree net
   set buffers {}
-  foreach inst $insts {
+  foreach pair $pairs {
+    lassign $pair inst macro
     set iterm [$inst findITerm $pin]
     set box [$iterm getBBox]
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -162,22 +212,35 @@ proc attach_macro_clocks {insts pin port scene lead buffer_master} {
       }
     }
     [$buffer findITerm A] connect [lindex $nearest 0]
-    lappend buffers [list $inst $buffer $nearest]
+    lappend buffers [list $macro $buffer $nearest]
   }
   estimate_parasitics -placement
 
-  # move each buffer to the tree net that brings its macro nearest the target
+  # Try each buffer on the tree nets whose drivers lie nearest its gate and on the earliest nets, beside each net's
+  # driver so that the buffer drives the long wire to the gate, and keep the net that brings the macro nearest the
+  # target. The SRAMs lie 100 to 150 um from the root, and that wire takes 40 to 70 ps at FF.
+  set nearest_tries 12
+  set earliest_tries 6
+  set earliest [lrange [lsort -real -index 2 $candidates] 0 [expr {$earliest_tries - 1}]]
   foreach entry $buffers {
-    lassign $entry inst buffer nearest
-    set added [expr {[midway_rise_arrival $scene $inst $pin] - [lindex $nearest 2]}]
+    lassign $entry macro buffer
     lassign [$buffer getLocation] x y
+    set near {}
+    foreach candidate $candidates {
+      lassign [[lindex $candidate 1] getLocation] driver_x driver_y
+      lappend near [list [expr {abs($driver_x - $x) + abs($driver_y - $y)}] $candidate]
+    }
+    set tries [concat [lmap pair [lrange [lsort -integer -index 0 $near] 0 [expr {$nearest_tries - 1}]] {lindex $pair 1}] \
+      $earliest]
     set best {}
     set best_cost {}
-    foreach candidate $candidates {
-      lassign $candidate net driver arrival
-      lassign [$driver getLocation] driver_x driver_y
-      set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
-      set cost [expr {abs($arrival + $added - $target) + 0.1 * $distance}]
+    foreach candidate $tries {
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect [lindex $candidate 0]
+      lassign [[lindex $candidate 1] getLocation] driver_x driver_y
+      $buffer setLocation $driver_x [expr {$driver_y + [[$buffer getMaster] getHeight]}]
+      estimate_parasitics -placement
+      set cost [expr {abs([midway_rise_arrival $scene $macro $macro_pin] - $target)}]
       if {$best_cost eq "" || $cost < $best_cost} {
         set best $candidate
         set best_cost $cost
@@ -185,13 +248,16 @@ proc attach_macro_clocks {insts pin port scene lead buffer_master} {
     }
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect [lindex $best 0]
+    lassign [[lindex $best 1] getLocation] driver_x driver_y
+    $buffer setLocation $driver_x [expr {$driver_y + [[$buffer getMaster] getHeight]}]
   }
+  detailed_placement
   estimate_parasitics -placement
 
   foreach entry $buffers {
-    lassign $entry inst buffer
-    puts [format "clock: %s/%s on %s, %.1f ps at %s, aim %.1f ps" [$inst getName] $pin \
-      [[[$buffer findITerm A] getNet] getName] [midway_rise_arrival $scene $inst $pin] $scene $target]
+    lassign $entry macro buffer
+    puts [format "clock: %s/%s on %s, %.1f ps at %s, aim %.1f ps" [$macro getName] $macro_pin \
+      [[[$buffer findITerm A] getNet] getName] [midway_rise_arrival $scene $macro $macro_pin] $scene $target]
   }
 }
 

@@ -13,12 +13,14 @@ set_layer_parasitics
 set_wire_rc -clock -layer M5
 read_sdc $::env(SDC_FILE)
 
-# move the clock gates to their registers
+# move the clock gates to their registers, and each SRAM's gate beside its clock pin
 place_clock_gates_at_sinks ICG*
+set sram_gates [macro_clock_gates $sram_master clk]
+place_macro_clock_gates $sram_gates clk ICGx4_ASAP7_75t_R
 detailed_placement
 
-# take the SRAM clocks off, so that the tree builder does not put them on a tree of their own
-set srams [detach_macro_clocks $sram_master clk]
+# take the SRAMs' gates off, so that the tree builder does not put them on a tree of their own
+detach_clock_pins [lmap pair $sram_gates {lindex $pair 0}] CLK
 
 # build the tree
 set clock_max_skew 60
@@ -28,11 +30,11 @@ build_clock_tree $clock_max_skew
 estimate_parasitics -placement
 balance_clock_tree $clock_max_skew
 
-# hang the SRAMs on the register tree, ahead of the registers
+# hang the SRAMs' gates on the register tree, so that the SRAMs are clocked ahead of the registers
 # An SRAM that is clocked early leaves its inputs hold margin and its read path time, at the cost of setup
 # on its inputs, which have most of the cycle. The lead is set at the fast corner, where hold binds.
 set sram_clock_lead 30
-attach_macro_clocks $srams clk $clock_port ff $sram_clock_lead BUFx12f_ASAP7_75t_R
+attach_macro_clocks $sram_gates CLK clk $clock_port ff $sram_clock_lead BUFx12f_ASAP7_75t_R
 detailed_placement
 estimate_parasitics -placement
 balance_clock_tree $clock_max_skew

@@ -2,6 +2,7 @@
 
 source flow/ljpme_spreader/setup.tcl
 source flow/ljpme_spreader/timing.tcl
+source flow/common/clock_tree.tcl
 source $::env(LAYOUT_HOOKS)
 read_corner_views
 read_db $::env(RESULTS_DIR)/3_place.odb
@@ -11,6 +12,12 @@ set_layer_parasitics
 # slower at global route than once routed, and were balanced on that.
 estimate_as_extracted $::env(PLATFORM_DIR)/rcx_patterns.rules
 read_modes
+
+# put each macro's clock gate beside its clock pin, in a size that drives the pin
+place_macro_clock_gates [macro_clock_gates $table_master clk] clk ICGx4_ASAP7_75t_R
+foreach pin {wclk rclk} {
+  place_macro_clock_gates [macro_clock_gates $fifo_master $pin] $pin ICGx4_ASAP7_75t_R
+}
 
 # build the H-tree, and hang the strips' sinks on their taps
 source flow/ljpme_spreader/htree.tcl

@@ -114,7 +114,8 @@ dict for {column iterms} $columns {
 
 # hang the strips' sinks on taps on the feed beside the root, one side each
 # The clock gates of a side get a tap of their own, so that the registers behind them and the ungated registers
-# can each be delayed to the partitions' arrival.
+# can each be delayed to the partitions' arrival. The gates of the SRAMs stay on the registers' tap, as the SRAMs
+# have no registers behind them to be delayed.
 set partition_pins [concat {*}[dict values $columns]]
 set tap_sinks [dict create]
 foreach iterm $sinks {
@@ -122,7 +123,16 @@ foreach iterm $sinks {
     continue
   }
   set side [expr {[lindex [iterm_centre $iterm] 0] / $dbu < $root_x ? "west" : "east"}]
-  set kind [expr {[string match ICG* [[[$iterm getInst] getMaster] getName]] ? "_gates" : ""}]
+  set inst [$iterm getInst]
+  set kind ""
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set kind "_gates"
+    foreach sink [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[[$sink getInst] isBlock]} {
+        set kind ""
+      }
+    }
+  }
   dict lappend tap_sinks $side$kind $iterm
 }
 set tap_nets [dict create]

@@ -2,6 +2,7 @@
 
 module sram_256x128 (
   input  logic         clk,
+  input  logic         test_enable,
   input  logic         enable,
   input  logic         write,
   input  logic [7:0]   address,
@@ -9,8 +10,19 @@ module sram_256x128 (
   output logic [127:0] read_data
 );
 
+  logic memory_clk;
+
+  // Clock the macro only in cycles that access it. Its clock pin draws energy at every edge, and a cycle
+  // without the enable changes nothing in it.
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (test_enable),
+    .gated_clk   (memory_clk)
+  );
+
   fakeram_256x128 u_macro (
-    .clk     (clk),
+    .clk     (memory_clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),

@@ -80,21 +80,23 @@ module bank_update
   assign memory_address = write_valid ? write_address : read_address;
 
   sram_256x128 u_low (
-    .clk        (clk),
-    .enable     (memory_enable),
-    .write      (write_valid),
-    .address    (memory_address),
-    .write_data (sum[3:0]),
-    .read_data  (low_read)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (memory_enable),
+    .write       (write_valid),
+    .address     (memory_address),
+    .write_data  (sum[3:0]),
+    .read_data   (low_read)
   );
 
   sram_256x128 u_high (
-    .clk        (clk),
-    .enable     (memory_enable),
-    .write      (write_valid),
-    .address    (memory_address),
-    .write_data ({{ACC_BITS{1'b0}}, sum[GRIDS-1:4]}),
-    .read_data  (high_read)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (memory_enable),
+    .write       (write_valid),
+    .address     (memory_address),
+    .write_data  ({{ACC_BITS{1'b0}}, sum[GRIDS-1:4]}),
+    .read_data   (high_read)
   );
 
   // select stored or forwarded value, then add

@@ -5,6 +5,7 @@ module atom_fifo
 (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        scan_en,
   input  logic        core_held,
   input  logic        axi_resetting,
 
@@ -187,6 +188,7 @@ module atom_fifo
 
   sram_64x64_2p u_fifo_low (
     .clk           (clk),
+    .test_enable   (scan_en),
     .write         (write_valid & !write_pointer[6]),
     .write_address (write_pointer[5:0]),
     .write_data    (write_word),
@@ -197,6 +199,7 @@ module atom_fifo
 
   sram_64x64_2p u_fifo_high (
     .clk           (clk),
+    .test_enable   (scan_en),
     .write         (write_valid & write_pointer[6]),
     .write_address (write_pointer[5:0]),
     .write_data    (write_word),

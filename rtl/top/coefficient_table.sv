@@ -3,6 +3,7 @@
 module coefficient_table (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        scan_en,
 
   // atom lookup
   input  logic        lookup,
@@ -74,12 +75,13 @@ module coefficient_table (
   end
 
   sram_256x128 u_table (
-    .clk        (clk),
-    .enable     (table_enable),
-    .write      (table_write),
-    .address    (table_address),
-    .write_data ({44'd0, entry}),
-    .read_data  (read_data)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (table_enable),
+    .write       (table_write),
+    .address     (table_address),
+    .write_data  ({44'd0, entry}),
+    .read_data   (read_data)
   );
 
   assign coefficients = read_data[83:0];

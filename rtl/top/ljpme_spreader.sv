@@ -156,6 +156,7 @@ module ljpme_spreader
   atom_fifo u_atom_fifo (
     .clk            (core_clk),
     .reset_n        (core_reset_fifo_n),
+    .scan_en        (scan_en),
     .core_held      (core_held),
     .axi_resetting  (axi_resetting),
     .atom_valid     (atom_valid),
@@ -176,6 +177,7 @@ module ljpme_spreader
   coefficient_table u_table (
     .clk           (core_clk),
     .reset_n       (core_reset_scheduler_n),
+    .scan_en       (scan_en),
     .lookup        (lookup),
     .lookup_type   (lookup_type),
     .coefficients  (coefficients),
