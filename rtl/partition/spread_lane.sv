@@ -64,6 +64,14 @@ module spread_lane
     stage4_weight <= stage3_weight[3*WEIGHT_BITS-1:HALF_BITS];
   end
 
+  // The low product leaves bits below the top when a coefficient bit at position p
+  // meets a weight bit under HALF_BITS - p, so the sticky bit takes no sum of the product.
+  logic [COEF_BITS-1:0] low_nonzero;
+
+  for (genvar position = 0; position < COEF_BITS; position++) begin : g_nonzero
+    assign low_nonzero[position] = |stage3_weight[HALF_BITS-1-position:0];
+  end
+
   for (genvar grid = 0; grid < GRIDS; grid++) begin : g_grid
     logic signed [PRODUCT_BITS-1:0] low_product;
     logic signed [SUM_BITS-1:0]     high_product;
@@ -76,7 +84,7 @@ module spread_lane
 
     always_ff @(posedge stage_clk[3]) begin
       stage4_top[grid] <= low_product[PRODUCT_BITS-1:HALF_BITS];
-      stage4_sticky[grid] <= |low_product[HALF_BITS-1:0];
+      stage4_sticky[grid] <= |(low_coef[grid] & low_nonzero);
     end
 
     // add the high half product and round
