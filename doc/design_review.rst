@@ -4,7 +4,9 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it and
 had only the requirements and the plan, which gave R1 to R10. A second review
-gave S1 to S4. Each finding was shown with a failing case. The last column names
+gave S1 to S4, and a review of the changes of release 1.1 against the
+requirements and the plan gave T1 to T7. Each finding was shown with a failing
+case or an argument. The last column names
 the testbench run (``+test=NAME``) or the flow run that covers the finding.
 The fixes of R1 to R4 and S3 are also undone one at a time by the patches in
 ``tests/faults/``, which the sign-off's faults check plants in a copy of the
@@ -134,3 +136,66 @@ cycles apart (S3).
      - An atom is popped only with a reserved broadcast slot, which cuts the
        free-slot latency to 23 cycles (26 allowed) and the worst gap to 31.
      - ``workload`` (spread-done sweep over the last gap)
+   * - T1
+     - The broadcast and readout outputs now hold 40 ps past the mean clock
+       edge and the partition inputs take 0, where the plan lets the
+       partition's input budgets carry the skew. The strips' registers that
+       drive partition inputs (the west partitions' broadcast, the resets) have
+       no such output budget, so a strip register 36 ps ahead of the receiving
+       mean could miss hold by about 24 ps.
+     - moderate
+     - The split is kept, because the outputs meet the 40 ps with their own
+       flop and buffer while the inputs took 1,681 hold cells (run record a01).
+       The top's hold repair pads the strip paths against the partition's
+       views, and the specification (section Hold at the partition boundaries)
+       states what a top must guarantee at the partition inputs.
+     - top sign-off hold at FF; flat neighbor hold, west strip to partitions
+       (``make own-flat``)
+   * - T2
+     - The scan inputs' functional maximum of 600 ps leaves the top 150 ps
+       from its own scan ports at 450 ps.
+     - minor
+     - The top's own sign-off and the flat timing time these paths.
+     - top sign-off setup; ``make own-flat``
+   * - T3
+     - Each SRAM's clock gate comes after the register tree's leaves, so the
+       SRAMs' inputs lose hold margin and the gate enables lose setup room.
+     - minor
+     - Each bank SRAM's gate is an ICGx4 beside its clock pin, hung on the
+       tree net that brings the SRAM nearest its lead. The remaining lateness
+       costs hold cells on the SRAMs' data pins, counted in the run records.
+     - partition and top sign-off slack, clock gating checks at SS and FF
+   * - T4
+     - The register file's write and read clocks come from two gates, and its
+       Liberty has no arc between them, so their skew is not bounded by timing.
+       An entry is read one cycle after it is written at the earliest.
+     - minor
+     - No change: the two gates sit beside each other on one tree net, and a
+       cycle separates every write from the read of the same entry.
+     - ``workload``, ``stall`` (atom FIFO through full and empty)
+   * - T5
+     - The sticky bit from trailing zeros is exact: the low 24 bits of a
+       signed 12-bit coefficient times a 24-bit weight half are zero exactly
+       when their trailing zeros add up to 24 or more, or either is zero.
+       Rounding to nearest even is unchanged.
+     - none
+     - Proved by the equivalence check of the lane and of the partition, and
+       checked over every coefficient against each count of trailing zeros.
+     - ``tools/equivalence.sh`` (``make eq-partition``)
+   * - T6
+     - The testbench barely reaches exact ties in the lanes: a lane with an
+       off-by-one sticky bit differed in 30 of 2.8 million constructed values,
+       all ties, which the workload's weights seldom produce.
+     - minor
+     - Listed as a weakness of the locked testbench. The equivalence check
+       carries the sticky bit's correctness.
+     - ``make eq-partition``
+   * - T7
+     - Gating cannot lose an access: every enable that opens a gate is the
+       macro's own enable, the models change nothing and hold their outputs
+       while it is low, the bank clear and read-and-clear open the gate through
+       ``write_valid`` and ``command_read``, and scan shift forces every gate
+       open.
+     - none
+     - No change.
+     - every testbench run; ``reset``, ``stall``, ``workload``

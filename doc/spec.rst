@@ -766,9 +766,15 @@ margin                                           12
 
 An output's flop and port buffer give it 56 ps or more at the fast corner, so the
 40 ps cost no hold cells there. Carried by the inputs instead, as in release 1.0,
-the same 40 ps took 1,681 hold cells in each partition (run record a01). The strips' tree is balanced to the
-partitions' mean flop arrival, so the same bound covers the strip-to-partition
-paths. The SRAM inputs need 50 ps of hold at every corner as well. Hold buffers
+the same 40 ps took 1,681 hold cells in each partition (run record a01).
+
+The strips' registers that drive partition inputs (the west partitions'
+broadcast, every partition's reset) have no output budget of their own. Their
+tree is balanced to the partitions' mean flop arrival, and the top's hold repair
+pads each such path against the partition's timing view, so the top, not the
+partition, carries the skew there. A top built by another flow must do the same:
+at every partition input but the scan inputs, data may change no earlier than
+the receiving partition's mean clock edge at the fast corner. The SRAM inputs need 50 ps of hold at every corner as well. Hold buffers
 must stay under 10% of the standard-cell area at each level. Flat timing with
 parasitics must show the partitions' mean arrivals within 48 ps at the fast
 corner and 70 ps at the slow one. On the routed top of run t11 the mean arrivals
