@@ -45,3 +45,11 @@ t10,ljpme_spreader,final,24.9,0.0,6.6,,0,4380.6,87.7,hold 28.3 ps SS and 6.6 ps 
 t11,ljpme_spreader,cts,17.9,0.0,8.3,,,4330.9,87.7,bump array of 28.8 um per rail on M9 straps 3.6 um wide; sign-off fed at the bumps
 t11,ljpme_spreader,global_route,28.1,0.0,6.7,0,,4448.0,87.7,3 tracks over the adjusted capacity
 t11,ljpme_spreader,final,26.1,0.0,5.4,,0,4448.0,87.7,hold 24.7 ps SS and 5.4 ps FF; tap spread 0.4 ps SS; flat skew 51.1 ps SS; 3390 hold cells (4.7%); SLVT 3.8%
+p20,ljpme_partition,place,32.3,0.0,-38.1,117,,4807.9,54.8,SRAM clock gates; scan chains by clock gate; sticky bit from trailing zeros; outputs carry the 40 ps hold budget
+p20,ljpme_partition,cts,20.6,0.0,10.4,,,5013.3,55.5,SRAM gates ICGx4 hung at 115 to 142 ps FF; 1213 hold cells
+p20,ljpme_partition,global_route,3.0,0.0,10.8,0,,5436.2,57.0,46 tracks over the adjusted capacity
+p20,ljpme_partition,final,21.6,0.0,10.1,,0,5440.1,57.0,42386 cells; 2089 hold cells (2.6%); SLVT 6.7%; hold repair reaches its 10 ps margin
+t12,ljpme_spreader,place,-456.4,-88281.4,2.7,2,,4282.2,87.4,over p20; SRAM clock gates; scan chains by clock gate; before the tree
+t12,ljpme_spreader,cts,-28.9,-97.7,10.9,,,4271.8,87.4,scan inputs -28.9 ps against the partition's 600 ps
+t12,ljpme_spreader,global_route,-4.3,-4.3,12.0,0,,4332.0,87.4,10 tracks over the adjusted capacity
+t12,ljpme_spreader,final,2.9,0.0,13.0,,0,4335.3,87.4,25097 cells; 1392 hold cells (2.2%); tap spread 0.8 ps SS; flat skew 66.3 ps SS; SLVT 11.2%; partition GDS merged once
