@@ -536,33 +536,43 @@ the estimate did not count.
 - Repair at 1 GHz. Placement and timing repair, hold repair and the clock trees
   add a third to the partition's synthesized cells and a third to the top's.
 
-=================================== ========= ============ ========= ===========
-Level                               Planned   Synthesized  Placed    Placed less
-                                                                     synthesized
-=================================== ========= ============ ========= ===========
-``ljpme_partition``, each           28,000    33,415       44,356    10,941
-``ljpme_spreader``, own cells       11,000    20,020       27,038    7,018
-block, with four partitions         123,000   153,680      204,462   50,782
-=================================== ========= ============ ========= ===========
+=================================== ========= ============ ============ ============ ============
+Level                               Planned   Synthesized  Synthesized  Placed       Placed
+                                              1.0          1.1          1.0          1.1
+=================================== ========= ============ ============ ============ ============
+``ljpme_partition``, each           28,000    33,415       32,285       44,356       42,386
+``ljpme_spreader``, own cells       11,000    20,020       19,903       27,038       25,097
+block, with four partitions         123,000   153,680      149,043      204,462      194,641
+=================================== ========= ============ ============ ============ ============
 
-The counts are sign-off's figures of run s08 (the partition's as in run s02):
-every standard cell of the synthesized netlist, and every standard cell of the
-routed netlist, which holds no tap or fill cell. ``make placed-cells`` sorts
-the placed cells of each level by their origin:
+The counts of release 1.0 are sign-off's figures of run s08 (the partition's as
+in run s02), those of release 1.1 come from runs p20 and t12: every standard cell
+of the synthesized netlist, and every standard cell of the routed netlist, which
+holds no tap or fill cell. ``make placed-cells`` sorts the placed cells of each
+level by their origin, and ``make cell-causes`` by unit and by the path that each
+inserted cell serves (run record a01):
 
-=================================================== =================== ===================
-Origin                                              ``ljpme_partition``  ``ljpme_spreader``
-=================================================== =================== ===================
-from synthesis, with timing repair's restructured   33,761              20,666
+=================================================== ============= ============= ============= =============
+Origin                                              Partition 1.0 Partition 1.1 Top 1.0       Top 1.1
+=================================================== ============= ============= ============= =============
+from synthesis, with timing repair's restructured   33,761        32,359        20,666        20,554
 gates and the scan stitching
-placement and timing repair buffers                 8,165               2,613
-hold buffers                                        2,249               3,390
-clock tree cells, H-tree included                   181                 369
-=================================================== =================== ===================
+placement and timing repair buffers                 8,165         7,777         2,613         2,843
+hold buffers                                        2,249         2,089         3,390         1,392
+clock tree cells, H-tree included                   181           161           369           308
+=================================================== ============= ============= ============= =============
 
-The corrected plan is about 33,500 synthesized and 44,500 placed cells for each
-partition, and 20,000 synthesized and 27,000 placed cells for the top's own
-logic, or about 205,000 placed cells for the block. Neither level was padded or
+Release 1.1 recovered cells at three causes. The top's scan chains are stitched
+by clock gate, which removed 2,000 hold cells on links between gates. The
+partition's broadcast and readout outputs carry the hold budget of the boundary
+in place of its inputs, which removed about 1,000 input hold cells. Each lane's
+sticky bit is formed from trailing zeros, which removed about 1,200 cells. Each
+SRAM's clock gate, which saves a quarter of the block's power, costs about 1,000
+hold cells on the bank SRAMs' data pins.
+
+The corrected plan is about 32,500 synthesized and 42,500 placed cells for each
+partition, and 20,000 synthesized and 25,000 placed cells for the top's own
+logic, or about 195,000 placed cells for the block. Neither level was padded or
 cut to meet the estimate. The specification's limits plan 56,000 synthesized
 cells for a partition and 22,000 for the top, and allow 1.5 times as many.
 
@@ -577,8 +587,9 @@ The partition outline is set by the 53% starting utilization, counted as
 standard cells and macros over the core, and by the 1.3:1 aspect. The
 specification's limits hold the outline of the RTL freeze: the partition's die
 area at most 30,240 um² with a width over height from 1.25 to 1.35, and the top's
-die area at most 148,440 um². The outline below gives 30,236 um² and 1.295 for
-the partition and 148,431 um² for the top (sign-off run s08).
+die area at most 148,440 um². The outline below gives 30,023 um² and 1.295 for
+the partition and 147,818 um² for the top in release 1.1 (runs p20 and t12), and
+gave 30,236 um² and 148,431 um² in release 1.0 (sign-off run s08).
 
 ========================================== ==================== ===========
 Item                                       Figure               Status
