@@ -734,14 +734,14 @@ own-clocks-fault:
 	  own-clocks-ss OWN_TOP_NETLIST=$(OWN_FAULT_DIR)/clocks/$(notdir $(OWN_TOP_NETLIST)) FLAT_DIR=$(OWN_FAULT_DIR)/clocks,\
 	  H-tree tap arrival spread.*FAIL)
 
-# Clock an east block from a leaf of the west strip's tree, about 190 ps late, so that its paths to the east strip
-# miss setup.
+# Clock an east block from a leaf of the west strip's tree, about 120 ps late, so that the readout from its west
+# neighbour misses hold. In release 1.0 the same edit made the block 190 ps late and failed its setup to the east strip.
 CLOCK_TO_WEST_LEAF = sed -E '0,/\.core_clk\(htree_drop_east\)/s//.core_clk(clknet_leaf_0_clock_tap_west)/'
 
 own-flat-fault:
 	$(call own_fault,one east block clocked from a west strip leaf,flat,$(CLOCK_TO_WEST_LEAF),$(OWN_TOP_NETLIST),\
 	  own-flat-ss_func OWN_TOP_NETLIST=$(OWN_FAULT_DIR)/flat/$(notdir $(OWN_TOP_NETLIST)) FLAT_DIR=$(OWN_FAULT_DIR)/flat,\
-	  partitions to east strip$(comma) setup.*FAIL)
+	  readout west to east partitions$(comma) hold.*FAIL)
 
 BUMP_MOVE = sed -E '0,/\["M9", ([0-9.]+), ([0-9.]+)\]/s//["M9", \1, 0.000]/'
 
