@@ -14,6 +14,17 @@ model = ["tb/models/fakeram_256x128.sv"]
 name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.sv"]
 
+# directed products on the rounding ties and the sticky bit, through the top as the bench does
+[[extra_bench]]
+top = "ljpme_ties_tb"
+files = ["rtl/lib/sram_64x64_2p.sv", "rtl/top/atom_fifo.sv", "rtl/top/axi_slave.sv", "rtl/top/broadcast_scheduler.sv",
+         "rtl/top/coefficient_table.sv", "rtl/top/core_registers.sv", "rtl/top/grid_collector.sv",
+         "rtl/top/spline_weights.sv", "rtl/top/ljpme_spreader.sv", "tb/ljpme_model_pkg.sv", "tb/ljpme_scoreboard_pkg.sv",
+         "tb/ljpme_stimulus_pkg.sv", "tb/atom_driver.sv", "tb/axi_lite_master.sv", "tb/grid_monitor.sv",
+         "tests/bench/ljpme_ties_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=ties +verilator+error+limit+100"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ljpme_partition.func.sdc"]

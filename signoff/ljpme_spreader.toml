@@ -63,6 +63,14 @@ fails = "bench"
 patch = "tests/faults/odd_atom_slot.patch"
 fails = "bench"
 
+# directed products on the rounding ties and the sticky bit
+[[extra_bench]]
+top = "ljpme_ties_tb"
+files = ["tb/ljpme_model_pkg.sv", "tb/ljpme_scoreboard_pkg.sv", "tb/ljpme_stimulus_pkg.sv", "tb/atom_driver.sv",
+         "tb/axi_lite_master.sv", "tb/grid_monitor.sv", "tests/bench/ljpme_ties_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=ties +verilator+error+limit+100"]
+
 # Inputs that the specification leaves unread.
 [[allow]]
 what = "unread_input"
