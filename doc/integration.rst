@@ -113,21 +113,21 @@ To rebuild the tree after a change of the script or of the partition's views, ru
 so the clock stage, routing and finish of the top are redone and placement is
 kept.
 
-The figures below are from the flat clock check (``make own-clocks``) on the
-routed top of run t11 with the routed partitions of run p19, with extracted
+The figures below are from the flat clock check (``make own-clocks``) in run s12,
+on the routed top of run t12 with the routed partitions of run p20, with extracted
 parasitics at both levels.
 
 ============================================ ============ ============ ==========
 Figure                                       SS           FF           Limit
 ============================================ ============ ============ ==========
-H-tree tap arrival, late                     188.2 to     118.1 to
-                                             188.7 ps     118.5 ps
-H-tree tap arrival spread                    0.4 ps       0.5 ps       15 ps
-insertion from a tap to partition flops      265 to 312   150 to 184
+H-tree tap arrival, late                     189.6 to     119.7 to
+                                             190.4 ps     120.5 ps
+H-tree tap arrival spread                    0.8 ps       0.8 ps       15 ps
+insertion from a tap to partition flops      200 to 266   119 to 164
                                              ps           ps
-clock pin to any flop                        500.7 ps     302.3 ps     595 ps
-flat ``core_clk`` skew, both levels          47.7 ps      34.5 ps      100 ps
-spread of the mean arrivals, strips and      14.1 ps      6.3 ps       70 ps SS,
+clock pin to any flop                        455.9 ps     284.3 ps     595 ps
+flat ``core_clk`` skew, both levels          66.4 ps      45.8 ps      100 ps
+spread of the mean arrivals, strips and      12.8 ps      7.5 ps       70 ps SS,
 partitions                                                             48 ps FF
 ============================================ ============ ============ ==========
 
@@ -139,7 +139,7 @@ The block is fed from a bump array over its whole area, on M9. The bumps of one
 rail stand 28.8 um apart in both directions, and each VSS bump sits in the middle
 of four VDD bumps, so the two rails interleave at 20.4 um. The pads are 12 um
 square, and each stands on an M9 strap of its own rail, 3.6 um wide, with three
-strap pairs to a bump pitch. The run t11 array holds 176 VDD and 150 VSS bumps.
+strap pairs to a bump pitch. The array of runs t11 and t12 holds 176 VDD and 150 VSS bumps.
 This array assumes a fine-pitch micro-bump process, which the specification does
 not state, so confirm the pitch and the pad size with the package before you place
 the block. ``make power-sources`` writes the bump positions as the sign-off drop
@@ -151,17 +151,19 @@ an M8 strap pair run along the middle line of the partitions' supply pins, and M
 stands twice as dense over the partitions as over the strips. M6 is kept clear
 around each partition clock pin for the H-tree drops.
 
-Each partition draws 60.1 mW on the sustained workload at the typical corner, its
-SRAMs included, at its M5 supply pins (run s02). The whole block draws 266.7 mW
-(run s06). The 2.5% static drop per rail is shared out as 1.0% for the partition
+Each partition draws 46.6 mW on the sustained workload at the typical corner, its
+SRAMs included, at its M5 supply pins (run s12). The whole block draws 199.3 mW
+(run s12). Each SRAM's clock is gated by its own enable, so an idle SRAM draws no
+clock power. The 2.5% static drop per rail is shared out as 1.0% for the partition
 and 1.5% for the top, because their drops add.
 
 =================== ========== ============================ =========
 Level               Share      Measured, static drop        Run
 =================== ========== ============================ =========
-``ljpme_partition`` 1.0%       0.34% (2.4 mV)               s02
-``ljpme_spreader``  1.5%       0.72% VDD, 1.12% VSS         s06
-                               (7.8 mV)
+``ljpme_partition`` 1.0%       0.22% VDD, 0.26% VSS         s12
+                               (1.8 mV)
+``ljpme_spreader``  1.5%       0.56% VDD, 0.61% VSS         s12
+                               (4.2 mV)
 =================== ========== ============================ =========
 
 The SRAMs are counted at 4 mW for each ``fakeram_256x128`` and 1.5 mW for each
@@ -173,7 +175,7 @@ Partition port budgets
 
 Each partition is constrained at its own ports as below, by mode. Every delay is
 counted from the mean arrival of ``core_clk`` at the partition's flops, which is
-256.6 ps at SS, 186.4 ps at TT and 147.2 ps at FF from its clock pin (run s08).
+218.5 ps at SS, 159.2 ps at TT and 126.7 ps at FF from its clock pin (run s12).
 Inputs are driven by a ``BUFx4_ASAP7_75t_R`` and outputs see 5 fF.
 
 ==================================================== ===== ========== ========== ========== ==========

@@ -746,8 +746,8 @@ margin                                          270
 The SRAM's timing model is typical only, so every figure that rests on it is an
 estimate, and the derate stands in for the missing slow corner. The placed
 partition of run p09 meets the clock with 7.9 ps of slack at the slow corner on
-estimated wires, and the routed partition of run p19 with 11.7 ps at SS
-(sign-off run s02). The lanes'
+estimated wires, and the routed partitions of runs p19 and p20 with 11.7 ps and
+12.8 ps at SS (sign-off runs s02 and s12). The lanes'
 multipliers (16 x 16, 32 x 16 and seven 12 x 48 with rounding) are spread over
 the lane's 5 stages to fit the same period.
 
@@ -788,8 +788,8 @@ at every partition input but the scan inputs, data may change no earlier than
 the receiving partition's mean clock edge at the fast corner. The SRAM inputs need 50 ps of hold at every corner as well. Hold buffers
 must stay under 10% of the standard-cell area at each level. Flat timing with
 parasitics must show the partitions' mean arrivals within 48 ps at the fast
-corner and 70 ps at the slow one. On the routed top of run t11 the mean arrivals
-of the strips and the partitions lie within 14.1 ps at SS, and the neighbor paths
+corner and 70 ps at the slow one. On the routed top of run t12 the mean arrivals
+of the strips and the partitions lie within 12.8 ps at SS (run s12), and the neighbor paths
 meet hold at both corners (README, targets table).
 
 Setup across the same boundaries is shared as 550 ps of input delay and 500 ps of
@@ -808,7 +808,7 @@ activity of the sustained workload.
 
 At the top, each partition is a load of its eight SRAMs (32 mW) and its cells.
 Sign-off counts each ``ljpme_partition`` at the power of its own sign-off run
-(60.1 mW in run s02, from the sustained workload, SRAMs included), and draws it
+(46.6 mW in run s12, from the sustained workload, SRAMs included), and draws it
 from the partition's M5 supply pins at their middle height. The top's grid
 therefore carries a VSS and VDD strap pair on M6 astride that line and an M8
 pair centred on it, with M7 straps over the partitions twice as dense as the
