@@ -53,3 +53,8 @@ t12,ljpme_spreader,place,-456.4,-88281.4,2.7,2,,4282.2,87.4,over p20; SRAM clock
 t12,ljpme_spreader,cts,-28.9,-97.7,10.9,,,4271.8,87.4,scan inputs -28.9 ps against the partition's 600 ps
 t12,ljpme_spreader,global_route,-4.3,-4.3,12.0,0,,4332.0,87.4,10 tracks over the adjusted capacity
 t12,ljpme_spreader,final,2.9,0.0,13.0,,0,4335.3,87.4,25097 cells; 1392 hold cells (2.2%); tap spread 0.8 ps SS; flat skew 66.3 ps SS; SLVT 11.2%; partition GDS merged once
+p21c,ljpme_partition,global_route,-703.4,-52253.7,-71.9,0,,,56.6,trial; SRAM row flipped and a clock spine; 1106 tracks over the adjusted capacity; stopped
+p21d,ljpme_partition,global_route,-146.9,-227.3,11.0,0,,5419.9,57.1,trial; scan_en low in synthesis and setup repair; 593 tracks over the adjusted capacity; stopped
+p21e,ljpme_partition,final,9.7,0.0,11.8,,0,5412.6,56.9,trial; p21d from p20's synthesized netlist; 42266 cells; 2493 hold cells (2.9%); SLVT 8.7%
+t13a,ljpme_spreader,final,44.9,0.0,9.4,,0,,87.5,trial over p21e; scan_en low in synthesis and setup repair; 26268 cells; 2448 hold cells (3.6%); SLVT 5.6%
+t13b,ljpme_spreader,final,12.3,0.0,9.4,,0,4377.2,87.5,trial; and the SRAM gates hung early; 25837 cells; 2051 hold cells (3.0%); SLVT 2.2%
