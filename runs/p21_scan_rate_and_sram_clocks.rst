@@ -6,8 +6,10 @@ Release 1.2 takes two causes of cells that run record a01 and the 1.1 runs show.
 20 to 50 ps behind their aim (the registers' mean less 30 ps), so their data pins took hold cells. The
 trials were built on 4 threads (partition) and 8 (top) from the branch ``rel12`` of this repository. Its
 commit ``c3a6dd3`` holds the scan changes and the top's SRAM gates, ``f0bddd4`` the partition's clock spine
-and ``152980c`` the flipped SRAM row, both reverted after it. No layout of these trials was signed off,
-and release 1.1 stays the signed-off release.
+and ``152980c`` the flipped SRAM row, both reverted after it, and ``567a990`` the strips balanced at both
+corners. Runs p21e and t13 were built with ``PART_NETLIST`` set to the synthesized partition netlist of
+release 1.1 (``make synth-partition`` on ``343a26f``). No layout of these trials was signed off, and
+release 1.1 stays the signed-off release.
 
 Changes tried
 -------------
@@ -22,6 +24,8 @@ Changes tried
   SRAM row flipped so that the clock pins face the logic (p21c).
 - Top SRAM clocks: the table's and the FIFO's gates taken off before the H-tree and the tree builder, and
   hung on the west strip's tree afterwards, aimed 30 ps ahead of the registers' mean at FF (t13b).
+- Top clock balance: each strip's tap and the AXI tree delayed to the partitions' mean at SS and FF
+  together, where the flow had balanced them at SS alone (t13d).
 
 Runs
 ----
@@ -46,6 +50,8 @@ t12 (release 1.1)                               not read       - / 1,392    25,0
 t13a over p21e: scan changes                    not read       - / 2,448    26,268       +44.9 ps
 t13b: and the top's SRAM gates hung early       219 to 234,    - / 2,051    25,837       +12.3 ps
                                                 aim 209 to 210
+t13d: and the strips balanced at SS and FF      215 to 230,    - / 987      24,940       +9.4 ps
+                                                aim 222 to 224
 ==============================================  =============  ===========  ===========  ============
 
 An unbuffered wire of 160 um from the port took 150 ps at FF (p21a). Repeated every 30 um, the spine
@@ -69,19 +75,32 @@ in t12 to 42 (t13b). But 448 output ports of the grid gained about three hold ce
 15 in t12): at global route their hold slack was 1.5 ps, under the 5 ps margin, where t12's outputs keep
 +45.6 ps at FF. The same hold check on t12's layout gives the same slack with the old and the new shift
 constraints, so the cause lies in the layout. The grid outputs' registers sit behind the collector's
-output clock gate. A session of its own at FF, on placement estimates after the clock stage, put them
-62 ps before the output budget's reference in t13b and 24 ps in t12. At SS the clock stage measured that
-branch 2.6 ps before the strips' mean, so no delay in front of the gate was justified there (a trial that
-would delay every gated branch more than 15 ps early at SS changed nothing). The cause was not settled. The router also pads endpoints that meet hold within its own coupling band (message
-RSZ-9495), 1,865 cells in t13a's routing stage.
+output clock gate, on the tap that carries the east strip's gated branches. The clock stage balances
+each tap to the partitions' mean register arrival at SS alone. In t13b that tap came 9.3 ps after the
+mean at SS and took no delay, but at FF it came 18.0 ps before it, and the west tap, delayed by 78.7 ps at
+SS, moved the top registers' mean later still. On global routes at FF the output registers were then
+clocked 61 ps before the output budget's reference (213.9 ps against 275.1 ps), where t12's tap had
+taken one delay buffer and kept 24 ps. Run t13d balances every tap and the AXI tree at SS and FF
+together (``c3a6dd3`` and ``567a990``)::
 
-Result
+  clock: the gaps clock_tap_east 197.0 and 117.8 ps, clock_tap_east_gates -9.3 and 18.0 ps, clock_tap_west 78.7 and 47.1 ps
+  clock: 1 delay buffers in front of clock_tap_east_gates_buffer/A add 38.3 ps at ss and 20.6 ps at ff for gaps of -9.3 and 18.0 ps
+
+The output ports then take 33 hold cells, and the top places 24,940 cells with 987 hold cells, 157 and
+405 fewer than t12. The top's SRAMs come within 7 ps of their aim at FF. The one delay buffer overshoots
+the tap at SS by about 29 ps, since the first buffer of a chain adds most (38.3 ps), and a finer first
+step was not tried. The router also pads endpoints that meet hold within its own coupling band (message
+RSZ-9495), 1,865 cells in t13a's routing stage. Result
 ------
 
 No trial reached the release 1.2 aims (partition 4,980 um² and 39,900 cells, top 3,810 um² and 24,300
-cells). The scan changes and the top's SRAM gates give the top a setup margin it lacked, and the SRAM pins
-nearly all their hold cells, but the output ports' hold cells outweigh them in t13, and the partition
-needs synthesis with ``scan_en`` free to route. The goals of release 1.2 were not set in the configuration.
+cells). The best pair, p21e and t13d, places 42,266 and 24,940 cells with 5,412.6 and 4,113.6 um² of
+standard cells, against 42,386 and 25,097 cells and 5,440.1 and 4,117.0 um² in release 1.1, and t13d
+misses sign-off's setup by 0.6 ps on a scan input path, so it is no candidate as it stands. The scan
+changes give the top a setup margin it lacked, and the SRAM pins and the grid outputs nearly all their
+hold cells, but the partition needs synthesis with ``scan_en`` free to route, and the SRAM clocks of the
+upright partition row stay late. The cells that a01 names (the lanes' products, the weight generators, the
+skid FIFO and repair at 1 GHz) are untouched by these changes, so the aims cannot be reached by them. The goals of release 1.2 were not set in the configuration.
 
 Sign-off's timing group alone (``--only timing``) was run on p21e and t13b with the new constraints, and
 passed at both levels. The shift mode with ``scan_en`` free times the enable's transitions at the test
@@ -90,9 +109,12 @@ rate, with setup to spare::
   ljpme_partition (p21e): setup +18.5 ps at SS, hold +5.1 ps at FF in both modes, shift setup +6.92 ns
   ljpme_spreader (t13b):  setup +20.5 ps at SS, hold +11.6 ps at FF in both modes, shift setup +5.65 ns
 
-The partition's hold at FF came down from +11.0 ps in s13. The top's worst setup still lies on
-``scan_in[35]`` to ``u_part_ne/scan_in[7]``, because the scan flops' setup arcs from their scan inputs
-hold in the functional mode too, and the partitions' scan budgets were not moved to the shift mode. No
-other check of sign-off was run on these layouts. The next runs should time the collector's output branch against the output budget
+The same group on t13d failed by one item: setup at SS on ``scan_in[35]`` to ``u_part_ne/scan_in[7]`` at
+-0.6 ps, where the flow had read +9.4 ps. Every hold item passed (+9.4 ps at FF, on ``axi_rready``).
+
+The partition's hold at FF came down from +11.0 ps in s13. The top's worst setup lies on that scan input
+path in every trial, because the scan flops' setup arcs from their scan inputs hold in the functional
+mode too, and the partitions' scan budgets were not moved to the shift mode. No other check of sign-off
+was run on these layouts. The next runs should time the collector's output branch against the output budget
 at FF, where the hold cells were taken, and give the partition's placement room above the SRAM row before synthesis with ``scan_en`` low is tried
 again.
