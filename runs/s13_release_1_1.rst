@@ -62,6 +62,11 @@ The hashes of runs p20 and t12 were not kept. Their stage reports give the same 
 s12 and s13 (42,386 and 25,097 placed cells, 2,089 and 1,392 hold cells, final flow setup +21.6 ps and
 +2.9 ps).
 
+After s13, each level was signed off once more in the same clone with ``--record`` in place of the release
+bars (``SIGNOFF PASS ljpme_partition: 28 passed``, ``SIGNOFF PASS ljpme_spreader: 30 passed``, the record
+check not applicable while it writes). ``runs/signoff.csv`` came out unchanged, the top's ``power_mw`` row
+of 199.3 mW included, which had been written by hand from the figures of p20 and t12.
+
 Figures
 -------
 
