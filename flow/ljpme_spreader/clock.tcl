@@ -14,9 +14,17 @@ estimate_as_extracted $::env(PLATFORM_DIR)/rcx_patterns.rules
 read_modes
 
 # put each macro's clock gate beside its clock pin, in a size that drives the pin
-place_macro_clock_gates [macro_clock_gates $table_master clk] clk ICGx4_ASAP7_75t_R
+set sram_gates [dict create clk [macro_clock_gates $table_master clk]]
 foreach pin {wclk rclk} {
-  place_macro_clock_gates [macro_clock_gates $fifo_master $pin] $pin ICGx4_ASAP7_75t_R
+  dict set sram_gates $pin [macro_clock_gates $fifo_master $pin]
+}
+dict for {pin pairs} $sram_gates {
+  place_macro_clock_gates $pairs $pin ICGx4_ASAP7_75t_R
+}
+
+# take the SRAMs' gates off, so that neither the H-tree nor the tree builder takes them as sinks
+dict for {pin pairs} $sram_gates {
+  detach_clock_pins [lmap pair $pairs {lindex $pair 0}] CLK
 }
 
 # build the H-tree, and hang the strips' sinks on their taps
@@ -98,6 +106,14 @@ set_dont_touch [get_nets htree_feed]
 set west_mean [expr {$west_mean + [dict get $added clock_tap_west]}]
 set axi_root [lindex [lmap iterm [[[$block findBTerm axi_clk] getNet] getITerms] {$iterm getInst}] 0]
 delay_tree [$axi_root getName]/A $axi_pins [expr {$west_mean - $axi_mean}]
+detailed_placement
+
+# hang the SRAMs' gates on the west strip's tree, so that the SRAMs are clocked ahead of the registers
+# The lead is set at the fast corner, where hold binds, as in the partition.
+set sram_clock_lead 30
+dict for {pin pairs} $sram_gates {
+  attach_macro_clocks $pairs CLK $pin clock_tap_west func_ff $sram_clock_lead BUFx12f_ASAP7_75t_R
+}
 detailed_placement
 
 # time the ports against the built tree
