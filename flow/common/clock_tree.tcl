@@ -300,3 +300,133 @@ proc report_clock_tree {stage scenes macro_master macro_pin} {
   }
   close $report
 }
+
+# Drive the macros' clock gates from the clock port over a spine of their own, so that each macro's clock comes at
+# the registers' mean less the lead
+# A root buffer beside the port drives a chain of repeaters to each column of gates, along the row below the macros
+# and then up the column. Delay buffers then go in front of a column's chain until its macros reach the target.
+# An unbuffered wire of 160 um from the port took 150 ps at FF.
+proc build_macro_clock_spine {pairs pin macro_pin port scene lead root_master repeater_master delay_master spacing} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set db [ord::get_db]
+  estimate_parasitics -placement
+  set target [expr {[mean_register_arrival $scene] - $lead}]
+
+  # root buffer beside the port pin
+  set port_box [[$block findBTerm $port] getBBox]
+  set root_x [$port_box xMin]
+  set root [odb::dbInst_create $block [$db findMaster $root_master] macro_clock_root]
+  $root setLocation $root_x [$port_box yMin]
+  $root setPlacementStatus PLACED
+  [$root findITerm A] connect [[$block findBTerm $port] getNet]
+  set root_net [odb::dbNet_create $block macro_clock_root]
+  $root_net setSigType CLOCK
+  [$root findITerm Y] connect $root_net
+  detailed_placement
+  lassign [$root getLocation] root_x root_y
+
+  # group the gates into columns, 20 um apart at least
+  set gates [lsort -integer -index 1 [lmap pair $pairs {
+    list $pair [lindex [[lindex $pair 0] getLocation] 0]
+  }]]
+  set columns {}
+  set column {}
+  set last_x {}
+  foreach entry $gates {
+    lassign $entry pair x
+    if {$last_x ne "" && $x - $last_x > 20 * $dbu} {
+      lappend columns $column
+      set column {}
+    }
+    lappend column $pair
+    set last_x $x
+  }
+  lappend columns $column
+
+  # a chain of repeaters to each column, along the root's row and then up the column to the gates' middle
+  set repeater [$db findMaster $repeater_master]
+  set step [expr {round($spacing * $dbu)}]
+  set index 0
+  set column_heads {}
+  foreach column $columns {
+    set xs [lmap pair $column {lindex [[lindex $pair 0] getLocation] 0}]
+    set ys [lmap pair $column {lindex [[lindex $pair 0] getLocation] 1}]
+    set column_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set column_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set length [expr {abs($column_x - $root_x) + abs($column_y - $root_y)}]
+    set count [expr {max(1, int(ceil(double($length) / $step)))}]
+    set net $root_net
+    set head {}
+    for {set stage 1} {$stage <= $count} {incr stage} {
+      set along [expr {$length * $stage / $count}]
+      set run_x [expr {abs($column_x - $root_x)}]
+      if {$along <= $run_x} {
+        set x [expr {$root_x + ($column_x > $root_x ? $along : -$along)}]
+        set y $root_y
+      } else {
+        set x $column_x
+        set y [expr {$root_y + ($column_y > $root_y ? 1 : -1) * ($along - $run_x)}]
+      }
+      set name macro_clock_column${index}_$stage
+      set buffer [odb::dbInst_create $block $repeater $name]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $net
+      set net [odb::dbNet_create $block $name]
+      $net setSigType CLOCK
+      [$buffer findITerm Y] connect $net
+      if {$head eq ""} {
+        set head $buffer
+      }
+    }
+    foreach pair $column {
+      [[lindex $pair 0] findITerm $pin] connect $net
+    }
+    lappend column_heads [list $head [lmap pair $column {lindex $pair 1}] $count]
+    incr index
+  }
+  detailed_placement
+  estimate_parasitics -placement
+
+  # delay each column until its macros' mean comes within half a step of the target
+  foreach entry $column_heads {
+    lassign $entry head macros repeaters
+    set name [$head getName]
+    lassign [$head getLocation] x y
+    set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    set arrival [macro_mean_arrival $scene $macros $macro_pin]
+    set count 0
+    set delay_step 0.0
+    while {$target - $arrival > $delay_step / 2} {
+      insert_buffer -buffer_cell $delay_master -load_pins [get_pins $name/A] -location $location \
+        -buffer_name ${name}_delay -net_name ${name}_delay
+      estimate_parasitics -placement
+      set previous $arrival
+      set arrival [macro_mean_arrival $scene $macros $macro_pin]
+      set delay_step [expr {$arrival - $previous}]
+      incr count
+      if {$delay_step <= 0} {
+        error "clock: a delay buffer in front of $name added no delay"
+      }
+    }
+    puts [format "clock: %s, %d repeaters and %d delay buffers, its macros at %.1f ps at %s, aim %.1f ps" $name \
+      $repeaters $count $arrival $scene $target]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  foreach entry $column_heads {
+    foreach macro [lindex $entry 1] {
+      puts [format "clock: %s/%s %.1f ps at %s, aim %.1f ps" [$macro getName] $macro_pin \
+        [midway_rise_arrival $scene $macro $macro_pin] $scene $target]
+    }
+  }
+}
+
+proc macro_mean_arrival {scene macros pin} {
+  set total 0.0
+  foreach macro $macros {
+    set total [expr {$total + [midway_rise_arrival $scene $macro $pin]}]
+  }
+  return [expr {$total / [llength $macros]}]
+}
