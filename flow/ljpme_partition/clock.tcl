@@ -62,7 +62,7 @@ estimate_parasitics -placement
 report_stage 4_cts
 report_clock_tree 4_cts {func_ss func_ff} $sram_master clk
 report_hold_cells 4_cts
-check_macros {MX R180}
+check_macros {R0 MY}
 check_supplies {VDD VSS}
 
 save_stage 4_cts

@@ -19,7 +19,7 @@ in_every_mode {set_propagated_clock [all_clocks]}
 filler_placement FILLER*
 global_connect
 check_placement -verbose
-check_macros {MX R180}
+check_macros {R0 MY}
 check_supplies {VDD VSS}
 
 # The kit's technology LEF has no antenna rules, so this check can find nothing and no repair is run.

@@ -75,9 +75,9 @@ set pair 0
 dict for {bank members} $banks {
   set x [expr {$core_x0 + $pair * $pair_width}]
   lassign $members facing_east facing_west
-  place_macro -macro_name $facing_east -location [list $x $sram_y] -orientation R180 -exact
+  place_macro -macro_name $facing_east -location [list $x $sram_y] -orientation MY -exact
   place_macro -macro_name $facing_west -location [list [expr {$x + $pair_width - $sram_width}] $sram_y] \
-    -orientation MX -exact
+    -orientation R0 -exact
   puts "floorplan: bank $bank at x [format %.2f $x] um"
   incr pair
 }

@@ -27,7 +27,7 @@ global_connect
 
 estimate_parasitics -placement
 report_stage 3_place
-check_macros {MX R180}
+check_macros {R0 MY}
 check_supplies {VDD VSS}
 
 save_stage 3_place
