@@ -30,14 +30,15 @@ build_clock_tree $clock_max_skew
 estimate_parasitics -placement
 balance_clock_tree $clock_max_skew
 
-# drive the SRAMs' gates over a spine of their own from the clock port
+# hang the SRAMs' gates on the register tree, so that the SRAMs are clocked ahead of the registers
+# An SRAM that is clocked early leaves its inputs hold margin and its read path time, at the cost of setup
+# on its inputs, which have most of the cycle. The lead is set at the fast corner, where hold binds.
 in_every_mode {set_propagated_clock [all_clocks]}
 set sram_clock_lead 30
-set spine_spacing 30
-build_macro_clock_spine $sram_gates CLK clk $clock_port func_ff $sram_clock_lead BUFx16f_ASAP7_75t_R \
-  BUFx12f_ASAP7_75t_R BUFx2_ASAP7_75t_R $spine_spacing
+attach_macro_clocks $sram_gates CLK clk $clock_port func_ff $sram_clock_lead BUFx12f_ASAP7_75t_R
 detailed_placement
 estimate_parasitics -placement
+balance_clock_tree $clock_max_skew
 
 # time the ports against the built tree
 set ::clock_tree_built 1
