@@ -33,8 +33,8 @@ The top's GDS holds each cell once: the partition's layout and the SRAM and stan
 written one time, where release 1.0's held a copy in each of the top's and the partition's streams
 (178,008,928 bytes in h01). The hand-off GDS files are the files that sign-off judged in run s13 (the same
 SHA-256 as ``6_final.gds`` of each level, ``4af82f44ce9d4408`` and ``20264725e34e261d``). On the top's, the DRC check ran the deck's 258 rules on its
-sample of 311 of 1,551 windows and passed. It left 360,930 markers in 14 rules that stock blocks break too
-unjudged, as sign-off does. It found every wire, via and pin of the database in the GDS and no cell that
+sample of 311 of 1,551 windows and passed. The check does not judge 360,930 markers in 14 rules that stock
+blocks break too. It found every wire, via and pin of the database in the GDS and no cell that
 differs from it. The LVS check found no short, no open net of 30,052, no port without its
 label, no n-well without a tap and no shape on a device layer over the cells. As in release 1.0, LVS
 extracts no device, because the kit has no LVS deck, and the partition is traced to its pins at the top.
