@@ -5,10 +5,11 @@ Release 1.2 takes two causes of cells that run record a01 and the 1.1 runs show.
 ``scan_en`` and the scan inputs at 1 GHz, which sign-off never asks for, and the SRAMs' gated clocks came
 20 to 50 ps behind their aim (the registers' mean less 30 ps), so their data pins took hold cells. The
 trials were built on 4 threads (partition) and 8 (top) from the branch ``rel12`` of this repository. Its
-commit ``c3a6dd3`` holds the scan changes and the top's SRAM gates, ``f0bddd4`` the partition's clock spine
-and ``152980c`` the flipped SRAM row, both reverted after it, and ``567a990`` the strips balanced at both
-corners. Runs p21e and t13 were built with ``PART_NETLIST`` set to the synthesized partition netlist of
-release 1.1 (``make synth-partition`` on ``343a26f``). No layout of these trials was signed off, and
+commit ``c3a6dd3`` holds the scan changes and the top's SRAM gates. ``f0bddd4`` adds the partition's
+clock spine and ``152980c`` the flipped SRAM row, both reverted after it. ``567a990`` balances the strips
+at both corners, and ``13b569a`` adds the exception on the partitions' scan pins. Runs p21e and t13 were
+built with ``PART_NETLIST`` set to the synthesized partition netlist of release 1.1 (``make
+synth-partition`` on ``343a26f``). No layout of these trials went through the whole sign-off, and
 release 1.1 stays the signed-off release.
 
 Changes tried
@@ -26,6 +27,8 @@ Changes tried
   hung on the west strip's tree afterwards, aimed 30 ps ahead of the registers' mean at FF (t13b).
 - Top clock balance: each strip's tap and the AXI tree delayed to the partitions' mean at SS and FF
   together, where the flow had balanced them at SS alone (t13d).
+- Scan budgets: the partitions' scan input pins get the shift mode's ten cycles in the top's functional
+  mode, with the own scan check proving that each scan input reaches only its chain's first flop (t13e).
 
 Runs
 ----
@@ -52,6 +55,7 @@ t13b: and the top's SRAM gates hung early       219 to 234,    - / 2,051    25,8
                                                 aim 209 to 210
 t13d: and the strips balanced at SS and FF      215 to 230,    - / 987      24,940       +9.4 ps
                                                 aim 222 to 224
+t13e: and the scan pins' exception              not read       - / 800      24,595       +82.5 ps
 ==============================================  =============  ===========  ===========  ============
 
 An unbuffered wire of 160 um from the port took 150 ps at FF (p21a). Repeated every 30 um, the spine
@@ -94,12 +98,13 @@ RSZ-9495), 1,865 cells in t13a's routing stage. Result
 ------
 
 No trial reached the release 1.2 aims (partition 4,980 um² and 39,900 cells, top 3,810 um² and 24,300
-cells). The best pair, p21e and t13d, places 42,266 and 24,940 cells with 5,412.6 and 4,113.6 um² of
-standard cells, against 42,386 and 25,097 cells and 5,440.1 and 4,117.0 um² in release 1.1, and t13d
-misses sign-off's setup by 0.6 ps on a scan input path, so it is no candidate as it stands. The scan
-changes give the top a setup margin it lacked, and the SRAM pins and the grid outputs nearly all their
-hold cells, but the partition needs synthesis with ``scan_en`` free to route, and the SRAM clocks of the
-upright partition row stay late. The cells that a01 names (the lanes' products, the weight generators, the
+cells). The best pair, p21e and t13e, places 42,266 and 24,595 cells with 5,412.6 um² (flow) and 4,095.7
+um² of standard cells, against 42,386 and 25,097 cells and 5,440.1 um² (flow) and 4,117.0 um² in release
+1.1: 0.3% and 2.0% fewer cells. The scan changes give the top 90 ps of setup where it had 15, and the SRAM
+pins and the grid outputs nearly all their hold cells (800 in t13e against 1,392), but the partition
+needs synthesis with ``scan_en`` free to route, and the SRAM clocks of the upright partition row stay
+late. A release 1.2 from these two layouts would need its goals set, the whole sign-off with the own
+checks, and a clean run, none of which was done. The cells that a01 names (the lanes' products, the weight generators, the
 skid FIFO and repair at 1 GHz) are untouched by these changes, so the aims cannot be reached by them. The goals of release 1.2 were not set in the configuration.
 
 Sign-off's timing group alone (``--only timing``) was run on p21e and t13b with the new constraints, and
@@ -112,9 +117,18 @@ rate, with setup to spare::
 The same group on t13d failed by one item: setup at SS on ``scan_in[35]`` to ``u_part_ne/scan_in[7]`` at
 -0.6 ps, where the flow had read +9.4 ps. Every hold item passed (+9.4 ps at FF, on ``axi_rready``).
 
-The partition's hold at FF came down from +11.0 ps in s13. The top's worst setup lies on that scan input
-path in every trial, because the scan flops' setup arcs from their scan inputs hold in the functional
-mode too, and the partitions' scan budgets were not moved to the shift mode. No other check of sign-off
-was run on these layouts. The next runs should time the collector's output branch against the output budget
+The partition's hold at FF came down from +11.0 ps in s13. The top's worst setup lay on that scan input
+path in t13b and t13d, because the scan flops' setup arcs from their scan inputs hold in the functional
+mode too. Run t13e gives the partitions' scan input pins the shift mode's ten cycles in the top's
+functional mode (``set_multicycle_path -setup 10`` and ``-hold 9``, commit ``13b569a``). The exception
+rests on each partition scan input reaching only the scan input of its chain's first flop, which the own
+scan check now proves on the routed partition: it fails when a scan input port reaches any other pin
+through repeaters. It passed on p20, and failed on a copy with one gate's input tied to ``scan_in[0]``::
+
+  scan: chain 0: broken, scan_in[0] also reaches A of remap15248
+
+The timing group passed on t13e with setup +90.3 ps at SS (on ``atom_valid``), hold +9.2 ps at FF in both
+modes, shift setup +6.17 ns and 64 endpoints under the exception. No other check of sign-off was run on
+these layouts. The next runs should time the collector's output branch against the output budget
 at FF, where the hold cells were taken, and give the partition's placement room above the SRAM row before synthesis with ``scan_en`` low is tried
 again.

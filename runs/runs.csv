@@ -59,3 +59,4 @@ p21e,ljpme_partition,final,9.7,0.0,11.8,,0,5412.6,56.9,trial; p21d from p20's sy
 t13a,ljpme_spreader,final,44.9,0.0,9.4,,0,,87.5,trial over p21e; scan_en low in synthesis and setup repair; 26268 cells; 2448 hold cells (3.6%); SLVT 5.6%
 t13b,ljpme_spreader,final,12.3,0.0,9.4,,0,4377.2,87.5,trial; and the SRAM gates hung early; 25837 cells; 2051 hold cells (3.0%); SLVT 2.2%
 t13d,ljpme_spreader,final,9.4,0.0,7.2,,0,4331.9,87.4,trial; and the strips balanced at SS and FF together; 24940 cells; 987 hold cells (1.5%); SLVT 7.2%
+t13e,ljpme_spreader,final,82.5,0.0,9.2,,0,4314.0,87.4,trial; and the partitions' scan pins given ten cycles in the functional mode; 24595 cells; 800 hold cells (1.2%); SLVT 6.7%
