@@ -721,6 +721,14 @@ own-scan-fault:
 	  own-scan-partition OWN_PART_NETLIST=$(OWN_FAULT_DIR)/scan/$(notdir $(OWN_PART_NETLIST)) OWN_DIR=$(OWN_FAULT_DIR)/scan,\
 	  wrong.*FAIL)
 
+# Tie one gate's input to a scan input port as well, which the scan check's first hop must refuse.
+SCAN_INPUT_FANOUT = sed -E '0,/^( AND2x2_ASAP7_75t_[RLS]+ [^ ]+ \(\.A\()[^)]*\)/s//\1scan_in[0])/'
+
+own-scan-input-fault:
+	$(call own_fault,a scan input that also drives a logic gate,scan_input,$(SCAN_INPUT_FANOUT),$(OWN_PART_NETLIST),\
+	  own-scan-partition OWN_PART_NETLIST=$(OWN_FAULT_DIR)/scan_input/$(notdir $(OWN_PART_NETLIST)) OWN_DIR=$(OWN_FAULT_DIR)/scan_input,\
+	  also reaches A of)
+
 own-reset-unknown-fault:
 	$(call own_fault,the write response valid left out of reset,reset_unknown,$(BVALID_UNRESET),rtl/top/axi_slave.sv,\
 	  own-reset-unknown XCHECK_DIR=$(OWN_FAULT_DIR)/reset_unknown \
@@ -755,6 +763,7 @@ own-power-sources-fault:
 
 own-faults:
 	@$(MAKE) --no-print-directory -k own-levels-fault own-clocks-fault own-flat-fault own-reset-unknown-fault own-scan-fault \
+	  own-scan-input-fault \
 	  own-power-sources-fault
 
 .PHONY: own-scan-fault own-reset-unknown-fault own-levels-fault own-clocks-fault own-flat-fault own-power-sources-fault \

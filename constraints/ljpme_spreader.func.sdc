@@ -61,3 +61,11 @@ set_input_delay {*}$core -max 450 $inputs
 set_input_delay {*}$core -min 0 $inputs
 set_output_delay {*}$core -max 450 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+
+# Scan inputs of the partitions
+# Each partition scan input reaches only the scan input of its chain's first flop, which the own scan check
+# proves on the routed partition, and scan_en at 0 never selects that input here. These paths therefore get the
+# ten cycles of the shift mode, which times them at the test rate.
+set scan_pins [get_pins {u_part_*/scan_in[*]}]
+set_multicycle_path -setup 10 -to $scan_pins
+set_multicycle_path -hold 9 -to $scan_pins
