@@ -103,8 +103,8 @@ um² of standard cells, against 42,386 and 25,097 cells and 5,440.1 um² (flow) 
 1.1: 0.3% and 2.0% fewer cells. The scan changes give the top 90 ps of setup where it had 15, and the SRAM
 pins and the grid outputs nearly all their hold cells (800 in t13e against 1,392), but the partition
 needs synthesis with ``scan_en`` free to route, and the SRAM clocks of the upright partition row stay
-late. A release 1.2 from these two layouts would need its goals set, the whole sign-off with the own
-checks, and a clean run, none of which was done. The cells that a01 names (the lanes' products, the weight generators, the
+late. A release 1.2 from these two layouts would need the exception written where the flat check sees it
+too, room in the flat skew, its goals set and a clean run, none of which was done. The cells that a01 names (the lanes' products, the weight generators, the
 skid FIFO and repair at 1 GHz) are untouched by these changes, so the aims cannot be reached by them. The goals of release 1.2 were not set in the configuration.
 
 Sign-off's timing group alone (``--only timing``) was run on p21e and t13b with the new constraints, and
@@ -128,7 +128,40 @@ through repeaters. It passed on p20, and failed on a copy with one gate's input 
   scan: chain 0: broken, scan_in[0] also reaches A of remap15248
 
 The timing group passed on t13e with setup +90.3 ps at SS (on ``atom_valid``), hold +9.2 ps at FF in both
-modes, shift setup +6.17 ns and 64 endpoints under the exception. No other check of sign-off was run on
-these layouts. The next runs should time the collector's output branch against the output budget
+modes, shift setup +6.17 ns and 64 endpoints under the exception.
+
+Whole sign-off and own checks of p21e and t13e
+----------------------------------------------
+
+Both levels were then signed off whole on the trial build, without the release bars, and the own checks
+were run after them. Every check of sign-off passed but ``record``, which failed at both levels on the
+figures that the trial changed, and ``levels`` at the top, which fails while the partition's report does::
+
+  ljpme_partition  record: exceptions 1, recorded as 2; timed_endpoints 18122, recorded as 15180
+  ljpme_spreader   record: excepted_endpoints 64, recorded as 0; exceptions 3, recorded as 2;
+                   setup_slack_ns 0.090294, recorded as 0.015073; timed_endpoints 35053, recorded as 29008
+
+===========================  ======================  ======================
+Figure                       ``ljpme_partition``     ``ljpme_spreader``
+===========================  ======================  ======================
+setup SS / hold FF           +18.5 / +5.1 ps         +90.3 / +9.2 ps
+power on the workload, TT    46.70 mW                199.52 mW
+standard-cell area           5,299.8 um²             4,095.7 um²
+placed cells                 42,266                  24,595
+static drop, worst rail      0.28%                   0.63%
+===========================  ======================  ======================
+
+The partition's synthesized netlist that sign-off read is the one synthesized with ``scan_en`` held low
+(31,994 cells), not the netlist of p20 that p21e was built from, so its ``synth_cells`` and its proofs
+of equivalence stand for the other netlist.
+
+The own flat timing failed setup at SS in the functional mode at -102.7 ps, on ``scan_in[35]`` to
+``u_part_ne/u_readout.own_data[50]/SI``. The flat check reads the partition as a netlist, where the
+exception's pins ``u_part_*/scan_in[*]`` are hierarchical and cover none of its paths. The flat skew at
+SS came to 99.1 ps against its limit of 100 ps, and the clock pin to any flop to 500.4 ps against 595 ps,
+since the strips now take the later of the two corners' gaps. The cell mix and the clock checks passed
+otherwise. The four-state reset check passed, and the scan shift check, with its new proof that each
+scan input reaches only its chain's first flop, passed on all 8 chains of the partition and all 36 of the
+top. The own fault runs were not run on the trial. The next runs should time the collector's output branch against the output budget
 at FF, where the hold cells were taken, and give the partition's placement room above the SRAM row before synthesis with ``scan_en`` low is tried
 again.
