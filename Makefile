@@ -65,12 +65,20 @@ endef
 FLOW_COMMON = $(sort $(wildcard flow/common/*.tcl))
 
 # partition synthesis
-PART_SYN_ENV = DESIGN_NAME=$(PART) SCAN_EN_FREE=1 SLVT_PRICE=$(SLVT_PRICE) SYNTH_DIR=$(SYN_DIR)/$(PART) RTL_FILES='$(PART_RTL)' BLACKBOXES= \
-  SDC_FILE=$(PART_SDC) SDC_READ_DIR=$(SDC_READ_DIR) LIB_FILES='$(SS_LIBS) $(SRAM_LIB)' \
+# Synthesis leaves scan_en free, so that the scan flops' select paths are sized with the functional logic. Synthesized
+# with scan_en held low (run p21d), the partition crowded the edge above its SRAM row and lost setup in every repair
+# round of global routing. The layout's repair holds scan_en low in the functional mode, as sign-off does.
+PART_SYN_SDC = $(SYN_DIR)/$(PART)/synth.sdc
+PART_SYN_ENV = DESIGN_NAME=$(PART) SLVT_PRICE=$(SLVT_PRICE) SYNTH_DIR=$(SYN_DIR)/$(PART) RTL_FILES='$(PART_RTL)' BLACKBOXES= \
+  SDC_FILE=$(PART_SYN_SDC) SDC_READ_DIR=$(SDC_READ_DIR) LIB_FILES='$(SS_LIBS) $(SRAM_LIB)' \
   ADDITIONAL_LEFS='$(SRAM_LEF)'
 
-$(SYN_DIR)/$(PART)/inputs.sha: FORCE
-	$(call stamp,$(PART_RTL) $(PART_SDC) tools/synth.tcl,$(PART_SYN_ENV) $(DONT_USE_CELLS))
+$(PART_SYN_SDC): $(PART_SDC)
+	@mkdir -p $(dir $@)
+	@grep -v -e "set_case_analysis 0 \[get_ports scan_en\]" $< > $@
+
+$(SYN_DIR)/$(PART)/inputs.sha: $(PART_SYN_SDC) FORCE
+	$(call stamp,$(PART_RTL) $(PART_SYN_SDC) tools/synth.tcl,$(PART_SYN_ENV) $(DONT_USE_CELLS))
 
 $(PART_NETLIST): $(SYN_DIR)/$(PART)/inputs.sha
 	@echo "synthesis: $(PART)"
@@ -80,7 +88,7 @@ $(PART_NETLIST): $(SYN_DIR)/$(PART)/inputs.sha
 synth-partition: $(PART_NETLIST)
 
 # top synthesis, with the partition as a black box
-TOP_SYN_ENV = DESIGN_NAME=$(TOP) SCAN_EN_FREE=1 SLVT_PRICE=$(SLVT_PRICE) SYNTH_DIR=$(SYN_DIR)/$(TOP) RTL_FILES='$(TOP_RTL)' \
+TOP_SYN_ENV = DESIGN_NAME=$(TOP) SLVT_PRICE=$(SLVT_PRICE) SYNTH_DIR=$(SYN_DIR)/$(TOP) RTL_FILES='$(TOP_RTL)' \
   BLACKBOXES=$(PART) SDC_FILE=$(TOP_SDC) SDC_READ_DIR=$(SDC_READ_DIR) LIB_FILES='$(SS_LIBS) $(SRAM_LIB) $(REGFILE_LIB)' \
   ADDITIONAL_LEFS='$(SRAM_LEF) $(REGFILE_LEF)'
 
@@ -95,7 +103,7 @@ $(TOP_NETLIST): $(SYN_DIR)/$(TOP)/inputs.sha
 synth-top: $(TOP_NETLIST)
 
 # partition layout
-PART_ENV = DESIGN_NAME=$(PART) SCAN_EN_FREE=1 NETLIST=$(PART_NETLIST) SDC_FILE=$(PART_SDC) \
+PART_ENV = DESIGN_NAME=$(PART) NETLIST=$(PART_NETLIST) SDC_FILE=$(PART_SDC) \
   LIB_FILES='$(SS_LIBS) $(SRAM_LIB)' ADDITIONAL_LEFS='$(SRAM_LEF)' \
   RESULTS_DIR=$(PART_DIR) REPORTS_DIR=$(PART_DIR)/reports
 
@@ -128,14 +136,16 @@ kit_libs = $(foreach vt,$(VT_NAMES), \
 TT_LIBS = $(call kit_libs,TT)
 FF_LIBS = $(call kit_libs,FF)
 
-PART_CORNER_ENV = $(PART_ENV) LIB_FILES= CORNERS='ss ff' \
+PART_SHIFT_SDC = constraints/ljpme_partition.shift.sdc
+PART_CORNER_ENV = $(PART_ENV) LIB_FILES= SDC_FUNC=$(PART_SDC) SDC_SHIFT=$(PART_SHIFT_SDC) \
   LIB_FILES_SS='$(SS_LIBS) $(SRAM_LIB)' LIB_FILES_FF='$(FF_LIBS) $(SRAM_LIB)'
+PART_LATE_INPUTS = $(PART_SDC) $(PART_SHIFT_SDC) $(LAYOUT_HOOKS)
 
-$(eval $(call layout_stage,$(PART_DIR),$(PART),4_cts,$(PART_DIR)/3_place.odb $(PART_SDC) $(LAYOUT_HOOKS),clock,PART_CORNER_ENV))
+$(eval $(call layout_stage,$(PART_DIR),$(PART),4_cts,$(PART_DIR)/3_place.odb $(PART_LATE_INPUTS),clock,PART_CORNER_ENV))
 
-$(eval $(call layout_stage,$(PART_DIR),$(PART),5_route,$(PART_DIR)/4_cts.odb $(PART_SDC) $(LAYOUT_HOOKS),route,PART_CORNER_ENV))
+$(eval $(call layout_stage,$(PART_DIR),$(PART),5_route,$(PART_DIR)/4_cts.odb $(PART_LATE_INPUTS),route,PART_CORNER_ENV))
 
-$(eval $(call layout_stage,$(PART_DIR),$(PART),6_final,$(PART_DIR)/5_route.odb $(PART_SDC) $(LAYOUT_HOOKS),finish,PART_CORNER_ENV))
+$(eval $(call layout_stage,$(PART_DIR),$(PART),6_final,$(PART_DIR)/5_route.odb $(PART_LATE_INPUTS),finish,PART_CORNER_ENV))
 
 $(PART_DIR)/6_final.gds: $(PART_DIR)/6_final.odb
 
@@ -167,13 +177,14 @@ $(PART_DIR)/$(PART)_routed.png: $(PART_DIR)/6_final.odb flow/common/picture.tcl
 picture-routed-partition: $(PART_DIR)/$(PART)_routed.png
 
 # partition views from the placed partition, one corner a session
-# The model's SDC leaves out the driving cells, which the model would otherwise count into every arc.
+# The model's SDC leaves out the driving cells, which the model would otherwise count into every arc, and leaves
+# scan_en free, so that the model keeps the enable's arcs for the top's shift mode.
 PART_LEF = $(PART_DIR)/$(PART).lef
 PART_LIB_SS = $(PART_DIR)/$(PART)_ss.lib
 
 $(PART_DIR)/abstract.sdc: $(PART_SDC)
 	@mkdir -p $(dir $@)
-	@grep -v "set_driving_cell" $< > $@
+	@grep -v -e "set_driving_cell" -e "set_case_analysis 0 \[get_ports scan_en\]" $< > $@
 
 $(PART_DIR)/abstract.sha: $(PART_DIR)/3_place.odb $(PART_DIR)/abstract.sdc FORCE
 	$(call stamp,$(PART_DIR)/3_place.odb $(PART_DIR)/abstract.sdc $(FLOW_COMMON) flow/$(PART)/setup.tcl \
@@ -189,7 +200,7 @@ $(PART_LEF): $(PART_LIB_SS)
 abstract-partition: $(PART_LEF) $(PART_LIB_SS)
 
 # top layout, with the partitions as abstracts
-TOP_ENV = DESIGN_NAME=$(TOP) SCAN_EN_FREE=1 NETLIST=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) \
+TOP_ENV = DESIGN_NAME=$(TOP) NETLIST=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) \
   LIB_FILES='$(SS_LIBS) $(SRAM_LIB) $(REGFILE_LIB) $(PART_LIB_SS)' ADDITIONAL_LEFS='$(SRAM_LEF) $(REGFILE_LEF) $(PART_LEF)' \
   RESULTS_DIR=$(TOP_DIR) REPORTS_DIR=$(TOP_DIR)/reports
 
@@ -259,7 +270,7 @@ finish-top: $(TOP_DIR)/6_final.odb
 .PHONY: views-top cts-top route-top finish-top picture-routed-top
 
 # hand-off views of the routed top, one corner a session, with the routed partition's views of that corner
-# The model's SDC leaves out the driving cells, which the model would otherwise count into every arc.
+# The model's SDC leaves out the driving cells and leaves scan_en free, as the partition's does.
 TOP_HANDOFF_VIEW_DIR = $(TOP_DIR)/handoff_views
 TOP_HANDOFF_ENV = $(TOP_ENV) LIB_FILES= \
   LIB_FILES_SS='$(SS_LIBS) $(SRAM_LIB) $(REGFILE_LIB) $(PART_VIEW_DIR)/$(PART)_ss.lib' \
@@ -270,7 +281,7 @@ TOP_HANDOFF_ENV = $(TOP_ENV) LIB_FILES= \
 
 $(TOP_DIR)/abstract.sdc: $(TOP_SDC)
 	@mkdir -p $(dir $@)
-	@grep -v "set_driving_cell" $< > $@
+	@grep -v -e "set_driving_cell" -e "set_case_analysis 0 \[get_ports scan_en\]" $< > $@
 
 $(TOP_HANDOFF_VIEW_DIR)/$(TOP)_%.lib: $(TOP_DIR)/6_final.odb $(TOP_DIR)/abstract.sdc flow/common/views.tcl \
   $(PART_VIEW_DIR)/$(PART)_%.lib
@@ -718,6 +729,14 @@ own-scan-fault:
 	  own-scan-partition OWN_PART_NETLIST=$(OWN_FAULT_DIR)/scan/$(notdir $(OWN_PART_NETLIST)) OWN_DIR=$(OWN_FAULT_DIR)/scan,\
 	  wrong.*FAIL)
 
+# Tie one gate's input to a scan input port as well, which the scan check's first hop must refuse.
+SCAN_INPUT_FANOUT = sed -E '0,/^( AND2x2_ASAP7_75t_[RLS]+ [^ ]+ \(\.A\()[^)]*\)/s//\1scan_in[0])/'
+
+own-scan-input-fault:
+	$(call own_fault,a scan input that also drives a logic gate,scan_input,$(SCAN_INPUT_FANOUT),$(OWN_PART_NETLIST),\
+	  own-scan-partition OWN_PART_NETLIST=$(OWN_FAULT_DIR)/scan_input/$(notdir $(OWN_PART_NETLIST)) OWN_DIR=$(OWN_FAULT_DIR)/scan_input,\
+	  also reaches A of)
+
 own-reset-unknown-fault:
 	$(call own_fault,the write response valid left out of reset,reset_unknown,$(BVALID_UNRESET),rtl/top/axi_slave.sv,\
 	  own-reset-unknown XCHECK_DIR=$(OWN_FAULT_DIR)/reset_unknown \
@@ -752,6 +771,7 @@ own-power-sources-fault:
 
 own-faults:
 	@$(MAKE) --no-print-directory -k own-levels-fault own-clocks-fault own-flat-fault own-reset-unknown-fault own-scan-fault \
+	  own-scan-input-fault \
 	  own-power-sources-fault
 
 .PHONY: own-scan-fault own-reset-unknown-fault own-levels-fault own-clocks-fault own-flat-fault own-power-sources-fault \

@@ -15,13 +15,9 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
-# Scan enable
-set scan_free [expr {[info exists ::env(SCAN_EN_FREE)] && $::env(SCAN_EN_FREE)}]
-if {!$scan_free} {
-    # Hold scan_en low, as in operation, because the shift mode signs off the scan paths at their own rate.
-    # The layout flow sets SCAN_EN_FREE=1 to leave it free, so that hold repair covers the shift paths too.
-    set_case_analysis 0 [get_ports scan_en]
-}
+# Hold scan_en low, as in operation
+# The shift mode times the scan paths and the enable's transitions at the test rate.
+set_case_analysis 0 [get_ports scan_en]
 
 # Port drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

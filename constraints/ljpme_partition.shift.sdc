@@ -15,9 +15,6 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
-# Hold scan_en high: every scan flop shifts and every clock gate passes the clock
-set_case_analysis 1 [get_ports scan_en]
-
 # Port drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
@@ -27,6 +24,7 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
 # Every port
+# scan_en is left free, so that its transitions into and out of shift are timed here at the test rate.
 # Hold budgets as in the functional mode, since hold does not scale with the period and the skew between H-tree
 # leaves is the same here. Broadcast and readout outputs carry the skew, and the scan inputs take it.
 set_input_delay {*}$core -max 2000 [all_inputs -no_clocks]

@@ -18,13 +18,9 @@ set macros [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64}]
 set_timing_derate -early 0.90 -cell_delay $macros
 set_timing_derate -late 1.10 -cell_delay $macros
 
-# Scan enable
-set scan_free [expr {[info exists ::env(SCAN_EN_FREE)] && $::env(SCAN_EN_FREE)}]
-if {!$scan_free} {
-    # Hold scan_en low, as in operation, because the shift mode signs off the scan paths at their own rate.
-    # The layout flow sets SCAN_EN_FREE=1 to leave it free, so that hold repair covers the shift paths too.
-    set_case_analysis 0 [get_ports scan_en]
-}
+# Hold scan_en low, as in operation
+# The shift mode times the scan paths and the enable's transitions at the test rate.
+set_case_analysis 0 [get_ports scan_en]
 
 # Port drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -65,3 +61,13 @@ set_input_delay {*}$core -max 450 $inputs
 set_input_delay {*}$core -min 0 $inputs
 set_output_delay {*}$core -max 450 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+
+# Scan inputs of the partitions
+# Each partition scan input reaches only the scan input of its chain's first flop, which the own scan check
+# proves on the routed partition, and scan_en at 0 never selects that input here. These paths therefore get the
+# ten cycles of the shift mode, which times them at the test rate.
+# The paths are named through the pins, which holds both where the partition is an abstract (the pins end the
+# paths) and where it is read as a netlist (the pins are the module's, and the paths end at the first flops).
+set scan_pins [get_pins {u_part_*/scan_in[*]}]
+set_multicycle_path -setup 10 -through $scan_pins
+set_multicycle_path -hold 9 -through $scan_pins

@@ -17,9 +17,6 @@ set macros [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64}]
 set_timing_derate -early 0.90 -cell_delay $macros
 set_timing_derate -late 1.10 -cell_delay $macros
 
-# Hold scan_en high: every scan flop shifts and every clock gate passes the clock
-set_case_analysis 1 [get_ports scan_en]
-
 # Port drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
@@ -40,6 +37,7 @@ set_output_delay {*}$axi -max 2000 $outputs
 set_output_delay {*}$axi -min 0 $outputs
 
 # Every other port, scan included
+# scan_en is left free, so that its transitions into and out of shift are timed here at the test rate.
 set inputs [get_ports {atom_valid atom_data[*] core_rst_n grid_ready scan_en scan_in[*]}]
 set_input_delay {*}$core -max 2000 $inputs
 set_input_delay {*}$core -min 0 $inputs

@@ -54,8 +54,7 @@ read_spef $parasitics
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-set scan_free [expr {[info exists ::env(SCAN_EN_FREE)] && $::env(SCAN_EN_FREE)}]
-puts "cells: $level, $database, $parasitics, $sdc_file (scan_en [expr {$scan_free ? "free" : "held at 0"}])"
+puts "cells: $level, $database, $parasitics, $sdc_file"
 puts "cells: libraries [join [lmap lib [env_words LIB_FILES] {file tail $lib}] {, }]"
 
 # Name the origin of a cell from its instance name, as the router names what it inserts

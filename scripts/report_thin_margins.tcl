@@ -131,9 +131,7 @@ if {$scope eq "partition"} {
   read_spef $parasitics
   puts "margins: $corner $mode, $database with $parasitics"
 
-  # Read the mode's constraints with scan_en held as they say, once the tree counts as built.
-  # The layout flow's SCAN_EN_FREE would leave scan_en free in the functional mode.
-  unset -nocomplain ::env(SCAN_EN_FREE)
+  # Read the mode's constraints once the tree counts as built.
   set ::clock_tree_built 1
   read_sdc constraints/$::env(DESIGN_NAME).$mode.sdc
   set_propagated_clock [all_clocks]

@@ -302,7 +302,7 @@ def trace_chains(nets, leaves, cells, chains, scan_flop):
             return None
         return outputs[0][0], REPEATER_FUNCTIONS[function]
 
-    def successors(net, port_net):
+    def successors(net, port_net, others=None):
         found = []
         pending = [(net, 0)]
         seen = set()
@@ -324,6 +324,8 @@ def trace_chains(nets, leaves, cells, chains, scan_flop):
                     following = output_net(index, kind[0])
                     if following is not None:
                         pending.append((following, inversions + kind[1]))
+                elif others is not None:
+                    others.append(f"{pin} of {leaves[index][1]}")
         return found
 
     results = []
@@ -336,7 +338,13 @@ def trace_chains(nets, leaves, cells, chains, scan_flop):
         inversions = 0
         problem = None
         while True:
-            found = successors(net, port_net)
+            # A scan input must reach its first flop's scan input alone, which the functional mode's exception on
+            # the scan input paths rests on.
+            others = [] if flops == 0 else None
+            found = successors(net, port_net, others)
+            if others:
+                problem = f"scan_in[{chain}] also reaches {', '.join(others[:3])}"
+                break
             if len(found) != 1:
                 problem = f"{len(found)} successors after {flops} flops"
                 break

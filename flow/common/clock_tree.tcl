@@ -114,11 +114,16 @@ proc place_clock_gates_at_sinks {pattern} {
   puts "clock: $moved clock gates moved to their registers"
 }
 
-# Nets of the tree that carry the clock ungated and uninverted, with their drivers, from the port on
-proc ungated_clock_nets {port} {
+# Nets of the tree that carry the clock ungated and uninverted, with their drivers, from a port or a net on
+proc ungated_clock_nets {root} {
   set block [ord::get_db_block]
   set found {}
-  set queue [list [list [[$block findBTerm $port] getNet] 0]]
+  set bterm [$block findBTerm $root]
+  set root_net [expr {$bterm ne "NULL" ? [$bterm getNet] : [$block findNet $root]}]
+  if {$root_net eq "NULL"} {
+    error "clock: no port or net $root"
+  }
+  set queue [list [list $root_net 0]]
   while {[llength $queue] > 0} {
     set queue [lassign $queue entry]
     lassign $entry net inverted
@@ -166,7 +171,7 @@ proc midway_rise_arrival {scene inst pin} {
 # Each pair is a gate and its macro. The buffer first takes the nearest tree net, which measures what buffer, wire and
 # gate add up to the macro's clock pin; it then moves to the net whose arrival, with that added, comes nearest to the
 # registers' mean less the lead.
-proc attach_macro_clocks {pairs pin macro_pin port scene lead buffer_master} {
+proc attach_macro_clocks {pairs pin macro_pin root scene lead buffer_master} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set master [[ord::get_db] findMaster $buffer_master]
@@ -174,7 +179,7 @@ proc attach_macro_clocks {pairs pin macro_pin port scene lead buffer_master} {
   set target [expr {[mean_register_arrival $scene] - $lead}]
 
   set candidates {}
-  foreach entry [ungated_clock_nets $port] {
+  foreach entry [ungated_clock_nets $root] {
     lassign $entry net driver
     lappend candidates [list $net $driver [midway_rise_arrival $scene $driver Y]]
   }

@@ -1,14 +1,5 @@
 # Timing repair helpers
 
-# Give paths from scan_en a second cycle for setup in the layout flow
-# The enable switches only in shift mode, at a tenth of the functional rate, and the functional mode holds it low,
-# so this keeps the flow from buffering its tree for a 1 GHz setup that no mode asks for. Hold stays as it was.
-# The scan inputs and outputs keep one cycle, because their paths are timed in the functional mode too.
-proc relax_scan_enable_setup {port} {
-  set_multicycle_path -setup 2 -from [get_ports $port]
-  set_multicycle_path -hold 1 -from [get_ports $port]
-}
-
 # Repair hold at every corner, with the delay cells free for it alone
 proc repair_hold {margin} {
   set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]

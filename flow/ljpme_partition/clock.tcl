@@ -1,17 +1,17 @@
 # Partition clock tree
 
 source flow/ljpme_partition/setup.tcl
-source flow/common/corners.tcl
+source flow/common/modes.tcl
 source flow/common/clock_tree.tcl
 source flow/common/repair.tcl
 source $::env(LAYOUT_HOOKS)
-read_corner_libraries
+read_corner_views
 read_db $::env(RESULTS_DIR)/3_place.odb
 set_layer_parasitics
 
 # Estimate clock wires as M5, where the tree's trunks run; the platform's figure is an average over the stack.
 set_wire_rc -clock -layer M5
-read_sdc $::env(SDC_FILE)
+read_modes
 
 # move the clock gates to their registers, and each SRAM's gate beside its clock pin
 place_clock_gates_at_sinks ICG*
@@ -33,24 +33,25 @@ balance_clock_tree $clock_max_skew
 # hang the SRAMs' gates on the register tree, so that the SRAMs are clocked ahead of the registers
 # An SRAM that is clocked early leaves its inputs hold margin and its read path time, at the cost of setup
 # on its inputs, which have most of the cycle. The lead is set at the fast corner, where hold binds.
+in_every_mode {set_propagated_clock [all_clocks]}
 set sram_clock_lead 30
-attach_macro_clocks $sram_gates CLK clk $clock_port ff $sram_clock_lead BUFx12f_ASAP7_75t_R
+attach_macro_clocks $sram_gates CLK clk $clock_port func_ff $sram_clock_lead BUFx12f_ASAP7_75t_R
 detailed_placement
 estimate_parasitics -placement
 balance_clock_tree $clock_max_skew
 
 # time the ports against the built tree
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-relax_scan_enable_setup $scan_enable
+read_modes
+in_every_mode {set_propagated_clock [all_clocks]}
 
 # put a buffer on every input and output, so that no port meets logic straight
 buffer_ports -inputs -outputs
 detailed_placement
 estimate_parasitics -placement
-report_clock_tree 4_cts_tree {ss ff} $sram_master clk
+report_clock_tree 4_cts_tree {func_ss func_ff} $sram_master clk
 
-# repair setup, then hold at both corners
+# repair setup in the functional mode, then hold in both modes at both corners
 repair_timing -setup
 set hold_margin 10
 repair_hold $hold_margin
@@ -60,7 +61,7 @@ global_connect
 
 estimate_parasitics -placement
 report_stage 4_cts
-report_clock_tree 4_cts {ss ff} $sram_master clk
+report_clock_tree 4_cts {func_ss func_ff} $sram_master clk
 report_hold_cells 4_cts
 check_macros {R0 MY}
 check_supplies {VDD VSS}

@@ -1,18 +1,18 @@
 # Partition fill, checks and final layout
 
 source flow/ljpme_partition/setup.tcl
-source flow/common/corners.tcl
+source flow/common/modes.tcl
 source flow/common/clock_tree.tcl
 source flow/common/repair.tcl
 source flow/common/routing.tcl
 source $::env(LAYOUT_HOOKS)
-read_corner_libraries
+read_corner_views
 read_db $::env(RESULTS_DIR)/5_route.odb
 set_layer_parasitics
 
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-relax_scan_enable_setup $scan_enable
+read_modes
+in_every_mode {set_propagated_clock [all_clocks]}
 
 # fill the rows
 # Decap cells stay out, because after routing they can break spacing to the wires.
@@ -47,12 +47,14 @@ report_stage 6_final
 note_figure 6_final drc $violations 6
 note_figure 6_final antenna_violations $antennas
 set sram_inputs [get_pins -of_objects [get_cells *.u_macro] -filter "direction == input"]
-foreach scene {ss ff} {
-  note_figure 6_final setup_${scene}_ps [format %.1f [sta::worst_slack -max -scene $scene]]
-  note_figure 6_final hold_${scene}_ps [format %.1f [sta::worst_slack -min -scene $scene]]
-  note_figure 6_final sram_input_hold_${scene}_ps [format %.1f [worst_hold_to $sram_inputs $scene]]
+foreach corner {ss ff} {
+  set hold [expr {min([sta::worst_slack -min -scene func_$corner], [sta::worst_slack -min -scene shift_$corner])}]
+  note_figure 6_final setup_${corner}_ps [format %.1f [sta::worst_slack -max -scene func_$corner]]
+  note_figure 6_final hold_${corner}_ps [format %.1f $hold]
+  note_figure 6_final shift_hold_${corner}_ps [format %.1f [sta::worst_slack -min -scene shift_$corner]]
+  note_figure 6_final sram_input_hold_${corner}_ps [format %.1f [worst_hold_to $sram_inputs func_$corner]]
 }
-report_clock_tree 6_final {ss ff} $sram_master clk
+report_clock_tree 6_final {func_ss func_ff} $sram_master clk
 report_hold_cells 6_final
 if {$violations > 0} {
   error "finish: $violations routing violations, see $drc_report"

@@ -13,7 +13,12 @@ check_constraints
 # place for timing, then repair and legalize
 global_placement -timing_driven -density $place_density -skip_initial_place
 estimate_parasitics -placement
+
+# Build the scan_en net for its fanout, slew and load with the enable free, then repair setup with it held low,
+# as the functional mode is signed off. The enable switches only at the test rate.
+unset_case_analysis [get_ports $scan_enable]
 repair_design
+set_case_analysis 0 [get_ports $scan_enable]
 repair_timing -setup
 detailed_placement
 improve_placement

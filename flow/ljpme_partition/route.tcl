@@ -1,18 +1,18 @@
 # Partition routing
 
 source flow/ljpme_partition/setup.tcl
-source flow/common/corners.tcl
+source flow/common/modes.tcl
 source flow/common/clock_tree.tcl
 source flow/common/repair.tcl
 source flow/common/routing.tcl
 source $::env(LAYOUT_HOOKS)
-read_corner_libraries
+read_corner_views
 read_db $::env(RESULTS_DIR)/4_cts.odb
 set_layer_parasitics
 
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-relax_scan_enable_setup $scan_enable
+read_modes
+in_every_mode {set_propagated_clock [all_clocks]}
 
 # route the signals on M2 to M5, and the clock trunks on M4 and M5
 set clock_layers M4-M5
@@ -56,7 +56,7 @@ global_connect
 report_stage 5_1_global
 note_figure 5_1_global overflow $overflow 5
 note_figure 5_1_global adjusted_overflow $adjusted_overflow
-report_clock_tree 5_1_global {ss ff} $sram_master clk
+report_clock_tree 5_1_global {func_ss func_ff} $sram_master clk
 report_hold_cells 5_1_global
 save_stage 5_1_global
 
@@ -87,6 +87,6 @@ write_spef $::env(RESULTS_DIR)/5_route.spef
 read_spef $::env(RESULTS_DIR)/5_route.spef
 report_stage 5_route
 note_figure 5_route drc $violations 6
-report_clock_tree 5_route {ss ff} $sram_master clk
+report_clock_tree 5_route {func_ss func_ff} $sram_master clk
 report_hold_cells 5_route
 save_stage 5_route

@@ -14,9 +14,17 @@ estimate_as_extracted $::env(PLATFORM_DIR)/rcx_patterns.rules
 read_modes
 
 # put each macro's clock gate beside its clock pin, in a size that drives the pin
-place_macro_clock_gates [macro_clock_gates $table_master clk] clk ICGx4_ASAP7_75t_R
+set sram_gates [dict create clk [macro_clock_gates $table_master clk]]
 foreach pin {wclk rclk} {
-  place_macro_clock_gates [macro_clock_gates $fifo_master $pin] $pin ICGx4_ASAP7_75t_R
+  dict set sram_gates $pin [macro_clock_gates $fifo_master $pin]
+}
+dict for {pin pairs} $sram_gates {
+  place_macro_clock_gates $pairs $pin ICGx4_ASAP7_75t_R
+}
+
+# take the SRAMs' gates off, so that neither the H-tree nor the tree builder takes them as sinks
+dict for {pin pairs} $sram_gates {
+  detach_clock_pins [lmap pair $pairs {lindex $pair 0}] CLK
 }
 
 # build the H-tree, and hang the strips' sinks on their taps
@@ -35,15 +43,18 @@ in_every_mode {set_propagated_clock [all_clocks]}
 detailed_placement
 
 # Delay a tree by a chain of buffers in front of its root's input pin, until the mean arrival at its registers has
-# grown by a given gap at the slow corner
+# grown by given gaps at the slow and the fast corner, counted together
 # Each buffer of the chain drives only the next, so the steps stay small and the root keeps driving its own net.
-proc delay_tree {pin_name pins gap} {
-  set start [lindex [arrival_figures func_ss $pins] 0]
+# A tree balanced at SS alone came 60 ps early at FF, where its outputs then took hold cells (run record p21).
+proc delay_tree {pin_name pins gap_ss gap_ff} {
+  set start_ss [lindex [arrival_figures func_ss $pins] 0]
+  set start_ff [lindex [arrival_figures func_ff $pins] 0]
   set inst [[ord::get_db_block] findInst [file dirname $pin_name]]
   lassign [$inst getLocation] x y
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   set name [string map {/ _} $pin_name]_delay
+  set gap [expr {$gap_ss + $gap_ff}]
   set added 0.0
   set step 0.0
   set count 0
@@ -53,15 +64,21 @@ proc delay_tree {pin_name pins gap} {
       -buffer_name $name -net_name $name
     estimate_parasitics -placement
     set previous $added
-    set added [expr {[lindex [arrival_figures func_ss $pins] 0] - $start}]
+    set added_ss [expr {[lindex [arrival_figures func_ss $pins] 0] - $start_ss}]
+    set added_ff [expr {[lindex [arrival_figures func_ff $pins] 0] - $start_ff}]
+    set added [expr {$added_ss + $added_ff}]
     set step [expr {$added - $previous}]
     if {$step <= 0} {
       error "clock: a delay buffer in front of $pin_name added no delay"
     }
   }
-  puts [format "clock: %d delay buffers in front of %s add %.1f ps for a gap of %.1f ps at ss" $count $pin_name \
-    $added $gap]
-  return $added
+  if {$count == 0} {
+    set added_ss 0.0
+    set added_ff 0.0
+  }
+  puts [format "clock: %d delay buffers in front of %s add %.1f ps at ss and %.1f ps at ff for gaps of %.1f and %.1f ps" \
+    $count $pin_name $added_ss $added_ff $gap_ss $gap_ff]
+  return [list $added_ss $added_ff]
 }
 
 # judge the gaps on global routes, which come nearer the routed wires than the placement estimates do
@@ -71,20 +88,22 @@ set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 global_route -allow_congestion
 estimate_parasitics -global_routing
 measure_htree $partition_clock_pins
-lassign [dict get $partition_insertion ss] insertion
-set taps [dict values [dict get $htree_arrivals ss]]
-set partition_mean [expr {([tcl::mathop::+ {*}[lmap arrival $taps {lindex $arrival 0}]] \
-  + [tcl::mathop::+ {*}[lmap arrival $taps {lindex $arrival 1}]]) / 2 / [llength $taps] + $insertion}]
 set gaps [dict create]
-foreach net [lmap net [dict values $tap_nets] {$net getName}] {
-  dict set gaps $net [expr {$partition_mean - [lindex [arrival_figures func_ss [tree_register_pins $net]] 0]}]
+foreach corner {ss ff} {
+  lassign [dict get $partition_insertion $corner] insertion
+  set taps [dict values [dict get $htree_arrivals $corner]]
+  set partition_mean [expr {([tcl::mathop::+ {*}[lmap arrival $taps {lindex $arrival 0}]] \
+    + [tcl::mathop::+ {*}[lmap arrival $taps {lindex $arrival 1}]]) / 2 / [llength $taps] + $insertion}]
+  foreach net [lmap net [dict values $tap_nets] {$net getName}] {
+    dict lappend gaps $net [expr {$partition_mean - [lindex [arrival_figures func_$corner [tree_register_pins $net]] 0]}]
+  }
+  puts [format "clock: partitions' registers at %.1f ps at %s on global routes" $partition_mean $corner]
 }
 set west_pins [strip_register_pins core_clk west $root_x]
 set axi_pins [strip_register_pins axi_clk all $root_x]
-set west_mean [lindex [arrival_figures func_ss $west_pins] 0]
-set axi_mean [lindex [arrival_figures func_ss $axi_pins] 0]
-puts [format "clock: partitions' registers at %.1f ps on global routes, the gaps %s" $partition_mean \
-  [join [lmap {net gap} $gaps {format "%s %.1f ps" $net $gap}] {, }]]
+set west_means [lmap corner {ss ff} {lindex [arrival_figures func_$corner $west_pins] 0}]
+set axi_means [lmap corner {ss ff} {lindex [arrival_figures func_$corner $axi_pins] 0}]
+puts "clock: the gaps [join [lmap {net gap} $gaps {format "%s %.1f and %.1f ps" $net {*}$gap}] {, }]"
 
 # balance each strip to the partitions' mean register arrival, and the AXI tree to the west strip
 # The chains hang on the feed, which is lifted out of dont_touch for them alone.
@@ -92,12 +111,22 @@ estimate_parasitics -placement
 unset_dont_touch [get_nets htree_feed]
 set added [dict create]
 dict for {net gap} $gaps {
-  dict set added $net [delay_tree [dict get $tap_cells $net]/A [tree_register_pins $net] $gap]
+  dict set added $net [delay_tree [dict get $tap_cells $net]/A [tree_register_pins $net] {*}$gap]
 }
 set_dont_touch [get_nets htree_feed]
-set west_mean [expr {$west_mean + [dict get $added clock_tap_west]}]
+set axi_gaps [lmap west $west_means axi $axi_means west_added [dict get $added clock_tap_west] {
+  expr {$west + $west_added - $axi}
+}]
 set axi_root [lindex [lmap iterm [[[$block findBTerm axi_clk] getNet] getITerms] {$iterm getInst}] 0]
-delay_tree [$axi_root getName]/A $axi_pins [expr {$west_mean - $axi_mean}]
+delay_tree [$axi_root getName]/A $axi_pins {*}$axi_gaps
+detailed_placement
+
+# hang the SRAMs' gates on the west strip's tree, so that the SRAMs are clocked ahead of the registers
+# The lead is set at the fast corner, where hold binds, as in the partition.
+set sram_clock_lead 30
+dict for {pin pairs} $sram_gates {
+  attach_macro_clocks $pairs CLK $pin clock_tap_west func_ff $sram_clock_lead BUFx12f_ASAP7_75t_R
+}
 detailed_placement
 
 # time the ports against the built tree

@@ -1,61 +1,13 @@
 # Top timing modes, corners and clock figures
 
-set timing_corners {ss ff}
-set timing_modes {func shift}
-
-# Read each corner's views, with the standard cells ahead of the macros
-# Each scene picks its own files, so no corner is named while they are read.
-proc read_corner_views {} {
-  foreach corner $::timing_corners {
-    foreach lib [env_words LIB_FILES_[string toupper $corner]] {
-      read_liberty $lib
-    }
-  }
-  foreach pattern [env_words DONT_USE_CELLS] {
-    set cells [get_lib_cells -quiet */$pattern]
-    if {[llength $cells] > 0} {
-      set_dont_use $cells
-    }
-  }
-}
-
-# Read both modes' constraints, and time each mode at each corner as a scene of its own
-# The functional mode holds scan_en at 0, as in operation and at sign-off, so setup repair works on functional paths
-# alone and never buffers scan_en for a 1 GHz setup that no mode asks for. The shift mode holds it at 1, so hold
-# repair also covers the chains. Each scene has its own copy of the constraints, as sign-off has.
-proc read_modes {} {
-  set ::env(SCAN_EN_FREE) 0
-  foreach corner $::timing_corners {
-    foreach mode $::timing_modes {
-      read_sdc -mode ${mode}_$corner $::env(SDC_[string toupper $mode])
-    }
-  }
-  foreach corner $::timing_corners {
-    foreach mode $::timing_modes {
-      define_scene ${mode}_$corner -mode ${mode}_$corner -liberty [env_words LIB_FILES_[string toupper $corner]]
-    }
-  }
-  set_mode func_ss
-  puts "timing: [join [lmap scene [get_scenes] {get_name $scene}] {, }]"
-}
-
-# Run a command in every mode
-proc in_every_mode {command} {
-  foreach corner $::timing_corners {
-    foreach mode $::timing_modes {
-      set_mode ${mode}_$corner
-      uplevel #0 $command
-    }
-  }
-  set_mode func_ss
-}
+source flow/common/modes.tcl
 
 # Mean insertion delay from the partition's clock pin to its registers, in ps, from its clock tree report
 proc partition_insertion {report corner} {
   set channel [open $report]
   set text [read $channel]
   close $channel
-  if {![regexp "\\m$corner: \\d+ registers, latency (\[-0-9.\]+) to (\[-0-9.\]+) ps \\(late\\), mean (\[-0-9.\]+) ps" \
+  if {![regexp "\\mfunc_$corner: \\d+ registers, latency (\[-0-9.\]+) to (\[-0-9.\]+) ps \\(late\\), mean (\[-0-9.\]+) ps" \
       $text -> first last mean]} {
     error "timing: no $corner latency in $report"
   }
