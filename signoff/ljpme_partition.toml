@@ -82,15 +82,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the RTL ties the scan outputs low, and the layout swaps in scan flops and stitches the chains after placement"
 
-# goals of release 1.1, set from the causes in run record a01
+# goals of release 1.2, set from the trial layouts p21e and t13e of run record p21, since the scan signals timed at
+# the test rate and the SRAM clocks hung early recover few cells; the aims of a tenth less against release 1.0 are
+# out of reach of these causes (README, Release 1.2)
 [[goal]]
 figure = "cell_area_um2"
-max = 5450
+max = 5320
 
 [[goal]]
 figure = "placed_cells"
-max = 43500
+max = 42350
 
 [[goal]]
 figure = "power_mw"
-max = 50.0
+max = 47.0

@@ -82,15 +82,17 @@ what = "unread_input"
 names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
 reason = "every register is a full 32-bit word and there is no WSTRB, so the byte offset in address bits 1:0 is ignored"
 
-# goals of release 1.1, set from the causes in run record a01
+# goals of release 1.2, set from the trial layouts p21e and t13e of run record p21, since the scan signals timed at
+# the test rate and the SRAM clocks hung early recover few cells; the aims of a tenth less against release 1.0 are
+# out of reach of these causes (README, Release 1.2)
 [[goal]]
 figure = "cell_area_um2"
-max = 4150
+max = 4110
 
 [[goal]]
 figure = "placed_cells"
-max = 25800
+max = 24700
 
 [[goal]]
 figure = "power_mw"
-max = 215.0
+max = 200.0
