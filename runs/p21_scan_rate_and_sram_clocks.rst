@@ -1,5 +1,5 @@
 Trials of release 1.2: scan signals at the test rate and SRAM clocks on time (p21, t13)
-=====================================================================================
+=======================================================================================
 
 Release 1.2 takes two causes of cells that run record a01 and the 1.1 runs show. The implementation timed
 ``scan_en`` and the scan inputs at 1 GHz, which sign-off never asks for, and the SRAMs' gated clocks came
@@ -162,6 +162,64 @@ SS came to 99.1 ps against its limit of 100 ps, and the clock pin to any flop to
 since the strips now take the later of the two corners' gaps. The cell mix and the clock checks passed
 otherwise. The four-state reset check passed, and the scan shift check, with its new proof that each
 scan input reaches only its chain's first flop, passed on all 8 chains of the partition and all 36 of the
-top. The own fault runs were not run on the trial. The next runs should time the collector's output branch against the output budget
-at FF, where the hold cells were taken, and give the partition's placement room above the SRAM row before synthesis with ``scan_en`` low is tried
-again.
+top. The own fault runs were not run on the trial. The next runs should time the collector's output branch
+against the output budget at FF, where the hold cells were taken, and give the partition's placement room
+above the SRAM row before synthesis with ``scan_en`` low is tried again.
+
+The release 1.2 candidate
+-------------------------
+
+The candidate is p21e and t13e, with the exception named through the partitions' scan pins
+(``set_multicycle_path -through``) rather than to them. Where the partition is an abstract, the pins end
+the paths and the exception covers the same 64 endpoints. Where the partition is read as a netlist, as in
+the own flat timing, the pins are the module's and the paths end at the chains' first flops, which
+``-to`` had missed. A test on a two-flop case in the timer showed both forms equal on the abstract and
+only ``-through`` taking effect on the netlist. The partition's synthesis reads a copy of its functional
+SDC without the ``scan_en`` case analysis, so that the candidate rebuilds from the committed files and
+sign-off reads the netlist that the layout was built from. Its whole sign-off and own checks are run
+record s14.
+
+Synthesis with ``scan_en`` held low, again (p21f to p21i)
+---------------------------------------------------------
+
+Four more placements of the partition synthesized with ``scan_en`` held low were judged at the estimated
+global-route overflow of placement, on the branch ``trial-synlow`` from the candidate's flow. The
+reference is the candidate's partition, synthesized with ``scan_en`` free.
+
+=============================================  ===========  ==========  ==========  ============
+Placement                                      Cells,       SLVT at     Overflow,   Setup at
+                                               synthesis /  placement   tracks      placement
+                                               placement
+=============================================  ===========  ==========  ==========  ============
+reference (p21e)                               32,285 /     19.6%       195         +30.9 ps
+                                               34,927
+p21f: ``scan_en`` low in synthesis             31,994 /     23.5%       1,699       +38.3 ps
+                                               34,807
+p21g: and SRAM pin nets weighted 5             31,994 /     23.9%       2,812       +40.4 ps
+                                               34,820
+p21h: p21f with the SRAM row a halo (2 um)     31,994 /     23.8%       534         +46.1 ps
+below the core's top edge                      35,097
+p21i: and density held to 50% at the mouths    31,994 /     26.5%       496         +48.5 ps
+of the bank channels in global placement       34,792
+=============================================  ===========  ==========  ==========  ============
+
+In p21f, 1,677 of the 1,699 tracks lay in the strip above the SRAM row, which sat almost flush with the
+core's top edge and left about 44 horizontal tracks in two gcell rows. Address and control logic at the
+top of bank 1's channel sent its wires 40 to 100 um east over the SRAMs to banks 2 and 3. Weighting the
+SRAM pin nets (p21g) moved each bank's logic into its own channel, but the shared clear, sequencer, lane
+and readout nets then crossed the strip instead. With the row moved down by its halo (p21h), nothing
+overflows above it. What is left lies in single gcell columns at the SRAMs' pin edges under the row,
+where east-west wires run on two layers in the 62 um band below the SRAMs::
+
+  capacity:13 usage:18 congestion:5  bbox = (66.1200, 64.4100) - (66.6900, 64.9800)
+  capacity:12 usage:17 congestion:5  bbox = (129.9600, 64.4100) - (130.5300, 64.9800)
+
+At x = 131 um, 1,584 nets cross below the row in p21h against 1,241 in the reference, from repair
+buffers (+96), readout logic (+86) and bank 2's control logic and SRAM outputs (+79). Bank logic sits
+under the neighboring SRAM, so its SRAM data nets leave the pins in the channel and turn sideways under
+the SRAM. Capping the density at the channel mouths (p21i) moved the cells beside the mouths with their
+wires (1,577 crossings at x = 131 um), and a blockage made in the floorplan failed legalization, since the
+tap cells lay under it. None of the four was routed. The lower SLVT share of this synthesis does not
+survive placement, whose repair swapped thresholds on 12,700 to 15,700 cells against 5,817. A fifth try
+would have to cut the wires that cross under the SRAMs, for example by keeping each bank's logic in its
+own channel while the shared nets take the strip that p21h opened.

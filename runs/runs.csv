@@ -60,3 +60,9 @@ t13a,ljpme_spreader,final,44.9,0.0,9.4,,0,,87.5,trial over p21e; scan_en low in 
 t13b,ljpme_spreader,final,12.3,0.0,9.4,,0,4377.2,87.5,trial; and the SRAM gates hung early; 25837 cells; 2051 hold cells (3.0%); SLVT 2.2%
 t13d,ljpme_spreader,final,9.4,0.0,7.2,,0,4331.9,87.4,trial; and the strips balanced at SS and FF together; 24940 cells; 987 hold cells (1.5%); SLVT 7.2%
 t13e,ljpme_spreader,final,82.5,0.0,9.2,,0,4314.0,87.4,trial; and the partitions' scan pins given ten cycles in the functional mode; 24595 cells; 800 hold cells (1.2%); SLVT 6.7%
+p21f,ljpme_partition,place,38.3,0.0,,1699,,,,trial; scan_en low in synthesis on the candidate's flow; 34807 cells; 1677 tracks above the SRAM row; not routed
+p21g,ljpme_partition,place,40.4,0.0,,2812,,,,trial; and the SRAM pin nets weighted 5; reverted; not routed
+p21h,ljpme_partition,place,46.1,0.0,,534,,,,trial; p21f with the SRAM row a halo below the core's top edge; 35097 cells; not routed
+p21i,ljpme_partition,place,48.5,0.0,,496,,,,trial; and density held to 50% at the bank channel mouths; 34792 cells; SLVT 26.5%; not routed
+s15,ljpme_partition,final,18.5,0.0,5.1,,0,5299.8,56.9,release 1.2 clean sign-off of fbf7970; layout p21e rebuilt bit for bit; 42266 cells; SIGNOFF PASS under the release bars
+s15,ljpme_spreader,final,90.3,0.0,9.2,,0,4095.7,87.4,release 1.2 clean sign-off of fbf7970; layout t13e rebuilt; DEF equal; 24595 cells; SIGNOFF PASS under the release bars
