@@ -27,7 +27,10 @@ edge and feeds an H-tree to the four partitions, and the ``axi_clk`` tree is
 balanced to the west strip's ``core_clk`` flops. The insertion delay from either
 clock pin to any flop is held to 595 ps at the slow corner.
 
-In scan shift both clock ports run at 10 ns from the tester, and ``scan_en`` is 1.
+In scan shift both clock ports run at 10 ns from the tester. The shift mode times
+``scan_en`` itself at that rate, so its transitions into and out of shift must
+settle within a test cycle (2.0 ns input budget). In the functional mode
+``scan_en`` must be held at 0.
 
 
 Resets
@@ -175,7 +178,7 @@ Partition port budgets
 
 Each partition is constrained at its own ports as below, by mode. Every delay is
 counted from the mean arrival of ``core_clk`` at the partition's flops, which is
-218.5 ps at SS, 159.2 ps at TT and 126.7 ps at FF from its clock pin (run s12).
+223.3 ps at SS and 132.4 ps at FF from its clock pin (run s15).
 Inputs are driven by a ``BUFx4_ASAP7_75t_R`` and outputs see 5 fF.
 
 ==================================================== ===== ========== ========== ========== ==========
@@ -208,8 +211,15 @@ one, and at 700 ps (release 1.0) that window was too narrow for the hold repair 
 reach its margin.
 
 The 550 ps and 500 ps maximums leave 80 ps of the 1.0 ns period for the channel
-wire and the skew between neighbors at the slow corner. In scan shift
-``scan_en`` is held at 1, and in the functional mode at 0.
+wire and the skew between neighbors at the slow corner. The functional mode
+holds ``scan_en`` at 0, and the shift mode leaves it free within its 2.0 ns budget.
+
+A top that drives the partitions' scan inputs may time those paths over ten
+cycles in its functional mode, as this top does (``set_multicycle_path -setup 10
+-hold 9 -through`` the partition pins). Each scan input reaches only the scan
+input of its chain's first flop, which ``scan_en`` at 0 never selects, and the
+shift mode times the same paths at the test rate. The partition's 600 ps budget
+then binds only inside the partition.
 
 These budgets matter if you rebuild the top from the partition views. The
 specification (section Hold at the partition boundaries) derives them.

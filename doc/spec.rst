@@ -570,6 +570,14 @@ sticky bit is formed from trailing zeros, which removed about 1,200 cells. Each
 SRAM's clock gate, which saves a quarter of the block's power, costs about 1,000
 hold cells on the bank SRAMs' data pins.
 
+Release 1.2 synthesizes 32,285 cells for each partition and 20,070 for the
+top's own logic, and places 42,266 and 24,595, or 193,659 for the block (runs
+p21e, t13e and s15). The top's synthesis holds ``scan_en`` low, which adds 167
+cells, and its layout then needs 502 fewer, mostly hold cells at the SRAM pins
+that the SRAM gates hung early no longer take. The partition's ``scan_en`` takes
+150 repair buffers in place of 242, and its SRAM data pins take about 350 more
+hold cells.
+
 The corrected plan is about 32,500 synthesized and 42,500 placed cells for each
 partition, and 20,000 synthesized and 25,000 placed cells for the top's own
 logic, or about 195,000 placed cells for the block. Neither level was padded or
@@ -588,7 +596,7 @@ standard cells and macros over the core, and by the 1.3:1 aspect. The
 specification's limits hold the outline of the RTL freeze: the partition's die
 area at most 30,240 um² with a width over height from 1.25 to 1.35, and the top's
 die area at most 148,440 um². The outline below gives 30,023 um² and 1.295 for
-the partition and 147,818 um² for the top in release 1.1 (runs p20 and t12), and
+the partition and 147,818 um² for the top in releases 1.1 and 1.2 (runs p20, t12 and s15), and
 gave 30,236 um² and 148,431 um² in release 1.0 (sign-off run s08).
 
 ========================================== ==================== ===========
