@@ -65,9 +65,8 @@ endef
 FLOW_COMMON = $(sort $(wildcard flow/common/*.tcl))
 
 # partition synthesis
-# Synthesis leaves scan_en free, so that the scan flops' select paths are sized with the functional logic. Synthesized
-# with scan_en held low (run p21d), the partition crowded the edge above its SRAM row and lost setup in every repair
-# round of global routing. The layout's repair holds scan_en low in the functional mode, as sign-off does.
+# Synthesis reads the functional SDC as is, with scan_en held low, as the layout's repair and sign-off time the
+# functional mode; the enable's transitions are timed at the test rate in the shift mode (trial synlow).
 PART_SYN_SDC = $(SYN_DIR)/$(PART)/synth.sdc
 PART_SYN_ENV = DESIGN_NAME=$(PART) SLVT_PRICE=$(SLVT_PRICE) SYNTH_DIR=$(SYN_DIR)/$(PART) RTL_FILES='$(PART_RTL)' BLACKBOXES= \
   SDC_FILE=$(PART_SYN_SDC) SDC_READ_DIR=$(SDC_READ_DIR) LIB_FILES='$(SS_LIBS) $(SRAM_LIB)' \
@@ -75,7 +74,7 @@ PART_SYN_ENV = DESIGN_NAME=$(PART) SLVT_PRICE=$(SLVT_PRICE) SYNTH_DIR=$(SYN_DIR)
 
 $(PART_SYN_SDC): $(PART_SDC)
 	@mkdir -p $(dir $@)
-	@grep -v -e "set_case_analysis 0 \[get_ports scan_en\]" $< > $@
+	@cp $< $@
 
 $(SYN_DIR)/$(PART)/inputs.sha: $(PART_SYN_SDC) FORCE
 	$(call stamp,$(PART_RTL) $(PART_SYN_SDC) tools/synth.tcl,$(PART_SYN_ENV) $(DONT_USE_CELLS))
