@@ -5,27 +5,6 @@ read_db $::env(RESULTS_DIR)/2_power.odb
 set_layer_parasitics
 read_constraints $::env(SDC_FILE)
 
-# Draw the drivers of the SRAMs' address and control pins into the channel that the SRAM faces
-# These pins lie in the top 6 um of the SRAM's edge, and a net that reaches them from another channel crosses
-# the strip above the SRAM row, which holds a few horizontal tracks. Pulled by the shared clear and sequencer
-# logic, the address logic of banks 2 and 3 sat in bank 1's channel, and the strip overflowed by 1,677 tracks
-# (trial synlow). The weight is the largest that timing gives a net.
-set sram_top_weight 5
-set sram_top_nets 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getName] ne $sram_master} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [regexp {^(addr_in|we_in|ce_in)} [[$iterm getMTerm] getName]]} {
-      $net setWeight $sram_top_weight
-      incr sram_top_nets
-    }
-  }
-}
-puts "place: $sram_top_nets nets at the SRAMs' address and control pins weighted $sram_top_weight"
-
 # place once to order the scan chains by location
 global_placement -density $place_density
 scan_stitch_chains $scan_chains scan_in scan_out
