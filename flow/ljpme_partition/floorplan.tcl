@@ -67,7 +67,11 @@ set sram_width [expr {double([$sram getWidth]) / $dbu}]
 set sram_height [expr {double([$sram getHeight]) / $dbu}]
 set pair_width [expr {$site_width * floor($core_width / 4 / $site_width)}]
 set channel [expr {$pair_width - 2 * $sram_width}]
-set sram_y [expr {$core_y0 + $row_height * floor(($core_height - $sram_height) / $row_height)}]
+# Keep the SRAMs' halo clear above the row as well, inside the core, so that horizontal wires between the channels
+# have more than the die margin above the SRAMs. Flush with the core's top edge, the row left a strip of 0.3 um of
+# core and 1.08 um of margin, about 44 tracks, which the nets between the channels' tops overflowed by 12 to 16
+# tracks a gcell, 1,677 in all (trial synlow).
+set sram_y [expr {$core_y0 + $row_height * floor(($core_height - $sram_height - $sram_halo_y) / $row_height)}]
 puts [format "floorplan: SRAM pairs %.2f um wide, bank channels %.2f um, SRAM row from y %.2f um" \
   $pair_width $channel $sram_y]
 
