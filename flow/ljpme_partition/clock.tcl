@@ -40,6 +40,10 @@ detailed_placement
 estimate_parasitics -placement
 balance_clock_tree $clock_max_skew
 
+# keep repair off the spare flops too, now that they hang on the tree
+source flow/common/spares.tcl
+protect_spares $spare_prefix 1
+
 # time the ports against the built tree
 set ::clock_tree_built 1
 read_modes

@@ -10,6 +10,11 @@ global_placement -density $place_density
 scan_stitch_chains $scan_chains scan_in scan_out
 check_constraints
 
+# lay the spare islands, tie their inputs and keep repair off them
+source flow/common/spares.tcl
+place_spare_islands $spare_prefix $spare_pitch $spare_groups $clock_port
+protect_spares $spare_prefix
+
 # place for timing, then repair and legalize
 global_placement -timing_driven -density $place_density -skip_initial_place
 estimate_parasitics -placement

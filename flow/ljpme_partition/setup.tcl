@@ -40,3 +40,14 @@ set scan_ports {scan_en scan_in*}
 
 # placement
 set place_density 0.62
+
+# spare cells
+# Islands stand 20 um apart over the logic below the SRAM row, with more beside the control logic, so that every
+# register has each spare type within about 20 um (specification, section Spare cells).
+set spare_prefix spare_
+set spare_pitch 20.0
+set spare_groups {
+  sequencer {u_sequencer.*} 3
+  readout {u_readout.*} 3
+  bank_control {u_command.* u_clear.* g_bank*.u_bank.*address*} 4
+}

@@ -7,31 +7,51 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Place a tree cell with its centre on the nearest legal site to a point, in the row orientation, and fix it
+# A cell that would overlap a spare island goes to the nearest row clear of it.
 proc place_tree_cell {name master_name x y} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set master [[ord::get_db] findMaster $master_name]
   set px [expr {round($x * $dbu)}]
-  set py [expr {round($y * $dbu)}]
-  set found {}
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMin] <= $py && $py < [$box yMax] && [$box xMin] <= $px && $px < [$box xMax]} {
-      set found $row
-      break
+  set spares {}
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      lappend spares [$inst getBBox]
     }
   }
-  if {$found eq ""} {
-    error "htree: no row at ($x, $y) for $name"
+  foreach shift {0 1 -1 2 -2 3 -3 4 -4} {
+    set py [expr {round($y * $dbu) + $shift * 270}]
+    set found {}
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box yMin] <= $py && $py < [$box yMax] && [$box xMin] <= $px && $px < [$box xMax]} {
+        set found $row
+        break
+      }
+    }
+    if {$found eq ""} {
+      continue
+    }
+    set site_width [[$found getSite] getWidth]
+    set left [expr {$px - [$master getWidth] / 2}]
+    set left [expr {[$box xMin] + round(double($left - [$box xMin]) / $site_width) * $site_width}]
+    set right [expr {$left + [$master getWidth]}]
+    set clear 1
+    foreach spare $spares {
+      if {$left < [$spare xMax] && $right > [$spare xMin] && [$box yMin] < [$spare yMax] && [$box yMax] > [$spare yMin]} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      set inst [odb::dbInst_create $block $master $name]
+      $inst setOrient [$found getOrient]
+      $inst setLocation $left [$box yMin]
+      $inst setPlacementStatus FIRM
+      return $inst
+    }
   }
-  set site_width [[$found getSite] getWidth]
-  set left [expr {$px - [$master getWidth] / 2}]
-  set left [expr {[$box xMin] + round(double($left - [$box xMin]) / $site_width) * $site_width}]
-  set inst [odb::dbInst_create $block $master $name]
-  $inst setOrient [$found getOrient]
-  $inst setLocation $left [$box yMin]
-  $inst setPlacementStatus FIRM
-  return $inst
+  error "htree: no free row at ($x, $y) for $name"
 }
 
 proc clock_net {name} {

@@ -57,3 +57,14 @@ set scan_ports {scan_en scan_in*}
 
 # placement
 set place_density 0.6
+
+# spare cells
+# Islands stand 30 um apart along each strip, with more beside the register map, the scheduler's control and the
+# collector's control (specification, section Spare cells).
+set spare_prefix spare_
+set spare_pitch 30.0
+set spare_groups {
+  registers {u_axi.* u_registers.*} 4
+  scheduler {u_scheduler.beat* u_scheduler.atom_* u_scheduler.bcast_index* u_scheduler.bcast_valid* u_scheduler.bcast_op* u_scheduler.bcast_last*} 3
+  collector {u_collector.beat_count* u_collector.write_select* u_collector.read_select* u_collector.skid_count* u_collector.readout_end* u_collector.sat_events*} 3
+}
