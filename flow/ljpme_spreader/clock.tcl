@@ -42,51 +42,79 @@ clock_tree_synthesis -clk_nets $tree_nets
 in_every_mode {set_propagated_clock [all_clocks]}
 detailed_placement
 
+# keep repair off the spare flops too, now that they hang on the tree
+source flow/common/spares.tcl
+protect_spares $spare_prefix 1
+
 # Delay a tree by a chain of buffers in front of its root's input pin, until the mean arrival at its registers has
 # grown by given gaps at the slow and the fast corner, counted together
 # Each buffer of the chain drives only the next, so the steps stay small and the root keeps driving its own net.
 # A tree balanced at SS alone came 60 ps early at FF, where its outputs then took hold cells (run record p21).
+# A buffer that leaves the sum further from its gap than before is taken out again: the east strip's gated tree,
+# 12 ps behind in sum, took a buffer of 59 ps and came 38 ps late at SS (release 1.2).
 proc delay_tree {pin_name pins gap_ss gap_ff} {
+  set block [ord::get_db_block]
   set start_ss [lindex [arrival_figures func_ss $pins] 0]
   set start_ff [lindex [arrival_figures func_ff $pins] 0]
-  set inst [[ord::get_db_block] findInst [file dirname $pin_name]]
+  set inst [$block findInst [file dirname $pin_name]]
   lassign [$inst getLocation] x y
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set dbu [$block getDbUnitsPerMicron]
   set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   set name [string map {/ _} $pin_name]_delay
   set gap [expr {$gap_ss + $gap_ff}]
   set added 0.0
-  set step 0.0
+  set added_ss 0.0
+  set added_ff 0.0
   set count 0
-  while {$gap - $added > $step / 2} {
-    incr count
+  while {$gap - $added > 0} {
+    set before [lmap inst [$block getInsts] {expr {[string match ${name}* [$inst getName]] ? [$inst getName] : [continue]}}]
     insert_buffer -buffer_cell $::delay_buffer -load_pins [get_pins $pin_name] -location $location \
       -buffer_name $name -net_name $name
     estimate_parasitics -placement
-    set previous $added
-    set added_ss [expr {[lindex [arrival_figures func_ss $pins] 0] - $start_ss}]
-    set added_ff [expr {[lindex [arrival_figures func_ff $pins] 0] - $start_ff}]
-    set added [expr {$added_ss + $added_ff}]
-    set step [expr {$added - $previous}]
-    if {$step <= 0} {
+    set new_ss [expr {[lindex [arrival_figures func_ss $pins] 0] - $start_ss}]
+    set new_ff [expr {[lindex [arrival_figures func_ff $pins] 0] - $start_ff}]
+    set new_added [expr {$new_ss + $new_ff}]
+    if {$new_added <= $added} {
       error "clock: a delay buffer in front of $pin_name added no delay"
     }
-  }
-  if {$count == 0} {
-    set added_ss 0.0
-    set added_ff 0.0
+    if {abs($gap - $new_added) >= abs($gap - $added)} {
+      foreach inst [$block getInsts] {
+        if {[string match ${name}* [$inst getName]] && [$inst getName] ni $before} {
+          remove_delay_buffer $inst
+        }
+      }
+      estimate_parasitics -placement
+      break
+    }
+    incr count
+    set added $new_added
+    set added_ss $new_ss
+    set added_ff $new_ff
   }
   puts [format "clock: %d delay buffers in front of %s add %.1f ps at ss and %.1f ps at ff for gaps of %.1f and %.1f ps" \
     $count $pin_name $added_ss $added_ff $gap_ss $gap_ff]
   return [list $added_ss $added_ff]
 }
 
-# judge the gaps on global routes, which come nearer the routed wires than the placement estimates do
+# Take a buffer out of its net again, its loads back on its input's net
+proc remove_delay_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+# judge the gaps on the placement estimates, by which the chains are measured too
+# Gaps read on global routes and chains measured on the estimates left the east strip 47 ps late at SS in
+# release 1.2: its tree read 40 ps faster on global routes than once routed, where the estimates came within 11 ps.
 set delay_buffer BUFx4_ASAP7_75t_R
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $routing_adjustment
-global_route -allow_congestion
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 measure_htree $partition_clock_pins
 set gaps [dict create]
 foreach corner {ss ff} {
@@ -97,7 +125,7 @@ foreach corner {ss ff} {
   foreach net [lmap net [dict values $tap_nets] {$net getName}] {
     dict lappend gaps $net [expr {$partition_mean - [lindex [arrival_figures func_$corner [tree_register_pins $net]] 0]}]
   }
-  puts [format "clock: partitions' registers at %.1f ps at %s on global routes" $partition_mean $corner]
+  puts [format "clock: partitions' registers at %.1f ps at %s on the placement estimates" $partition_mean $corner]
 }
 set west_pins [strip_register_pins core_clk west $root_x]
 set axi_pins [strip_register_pins axi_clk all $root_x]
