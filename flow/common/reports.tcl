@@ -86,6 +86,18 @@ proc functional_slack {scan_ports} {
   return [list $worst $total]
 }
 
+# Worst hold slack over every scene that the stage times
+proc worst_hold_slack {} {
+  set worst {}
+  foreach scene [get_scenes] {
+    set slack [sta::worst_slack -min -scene [get_name $scene]]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
 # Write the stage's timing, area and cell reports, and one row for the run table
 # Unplaced cells make timing meaningless, so the floorplan and grid stages report area alone.
 proc report_stage {stage {timing 1}} {
@@ -114,7 +126,7 @@ proc report_stage {stage {timing 1}} {
   if {[info exists ::scan_ports]} {
     lassign [functional_slack $::scan_ports] functional_wns functional_tns
   }
-  set hold [sta::worst_slack -min]
+  set hold [worst_hold_slack]
   set area [area_figures]
   set counts [count_cells]
   set slvt_share [expr {100.0 * [dict get $counts slvt] / max(1, [dict get $counts standard])}]

@@ -24,6 +24,7 @@ set route_adjustment 0.12
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 global_route_overflow 5_1_global_first
 estimate_parasitics -global_routing
+read_modes_by_corner
 
 # repair on the global routes, rerouting only the nets that the repair touches
 # Placement estimates miss the detours around the SRAM row, so a round of repair and routing is repeated
@@ -85,6 +86,7 @@ set violations [count_violations $drc_report]
 extract_parasitics -ext_model_file $rules
 write_spef $::env(RESULTS_DIR)/5_route.spef
 read_spef $::env(RESULTS_DIR)/5_route.spef
+read_modes_by_corner
 report_stage 5_route
 note_figure 5_route drc $violations 6
 report_clock_tree 5_route {func_ss func_ff} $sram_master clk

@@ -63,6 +63,7 @@ set_net_routing -match_length 1.0 $drop_nets
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 route_overflow 5_1_global
 estimate_parasitics -global_routing
+read_modes_by_corner
 measure_htree $partition_clock_pins
 report_clock_figures 5_1_global_first $root_x
 
@@ -104,6 +105,7 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_route.drc.rpt -verbose 1
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 repair_routed $rules $hold_margin
 extract_parasitics -for_timing -ext_model_file $rules
+read_modes_by_corner
 report_stage 5_route
 note_stage_figure 5_route functional_setup_ps [format %.1f [functional_setup_slack]]
 measure_htree $partition_clock_pins
