@@ -145,12 +145,15 @@ $(eval $(call layout_stage,$(PART_DIR),$(PART),4_cts,$(PART_DIR)/3_place.odb $(P
 
 $(eval $(call layout_stage,$(PART_DIR),$(PART),5_route,$(PART_DIR)/4_cts.odb $(PART_LATE_INPUTS),route,PART_CORNER_ENV))
 
-$(eval $(call layout_stage,$(PART_DIR),$(PART),6_final,$(PART_DIR)/5_route.odb $(PART_LATE_INPUTS),finish,PART_CORNER_ENV))
+$(eval $(call layout_stage,$(PART_DIR),$(PART),6_eco,$(PART_DIR)/5_route.odb $(PART_LATE_INPUTS),eco,PART_CORNER_ENV))
+
+$(eval $(call layout_stage,$(PART_DIR),$(PART),6_final,$(PART_DIR)/6_eco.odb $(PART_LATE_INPUTS),finish,PART_CORNER_ENV))
 
 $(PART_DIR)/6_final.gds: $(PART_DIR)/6_final.odb
 
 cts-partition: $(PART_DIR)/4_cts.odb
 route-partition: $(PART_DIR)/5_route.odb
+eco-partition: $(PART_DIR)/6_eco.odb
 finish-partition: $(PART_DIR)/6_final.odb
 gds-partition: $(PART_DIR)/6_final.gds
 
@@ -259,15 +262,17 @@ TOP_LATE_INPUTS = $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_PART_LIB_SS) $(TOP_PART_LIB_
 
 $(eval $(call layout_stage,$(TOP_DIR),$(TOP),4_cts,$(TOP_DIR)/3_place.odb $(TOP_LATE_INPUTS) flow/$(TOP)/htree.tcl,clock,TOP_CORNER_ENV))
 $(eval $(call layout_stage,$(TOP_DIR),$(TOP),5_route,$(TOP_DIR)/4_cts.odb $(TOP_LATE_INPUTS),route,TOP_CORNER_ENV))
-$(eval $(call layout_stage,$(TOP_DIR),$(TOP),6_final,$(TOP_DIR)/5_route.odb $(TOP_LATE_INPUTS) flow/common/merge_gds.py,finish,TOP_CORNER_ENV))
+$(eval $(call layout_stage,$(TOP_DIR),$(TOP),6_eco,$(TOP_DIR)/5_route.odb $(TOP_LATE_INPUTS),eco,TOP_CORNER_ENV))
+$(eval $(call layout_stage,$(TOP_DIR),$(TOP),6_final,$(TOP_DIR)/6_eco.odb $(TOP_LATE_INPUTS) flow/common/merge_gds.py,finish,TOP_CORNER_ENV))
 
 cts-top: $(TOP_DIR)/4_cts.odb
 route-top: $(TOP_DIR)/5_route.odb
+eco-top: $(TOP_DIR)/6_eco.odb
 $(TOP_DIR)/6_final.odb: | $(PART_GDS)
 
 finish-top: $(TOP_DIR)/6_final.odb
 
-.PHONY: views-top cts-top route-top finish-top picture-routed-top
+.PHONY: views-top cts-top route-top eco-top finish-top picture-routed-top
 
 # hand-off views of the routed top, one corner a session, with the routed partition's views of that corner
 # The model's SDC leaves out the driving cells and leaves scan_en free, as the partition's does.
@@ -512,7 +517,7 @@ clean-partition:
 
 FORCE:
 
-.PHONY: FORCE cts-partition route-partition finish-partition gds-partition views-partition picture-routed-partition synth-partition synth-top abstract-partition floorplan-top power-top place-top picture-top floorplan-partition power-partition place-partition picture-partition \
+.PHONY: FORCE cts-partition route-partition eco-partition finish-partition gds-partition views-partition picture-routed-partition synth-partition synth-top abstract-partition floorplan-top power-top place-top picture-top floorplan-partition power-partition place-partition picture-partition \
   ci ci-flow eq-partition count clean-partition run-partition run-top
 
 # run a script of your own on a level's layout, as in make run-top SCRIPT=paths.tcl

@@ -7,17 +7,14 @@ source flow/common/repair.tcl
 source flow/common/routing.tcl
 source $::env(LAYOUT_HOOKS)
 read_corner_views
-read_db $::env(RESULTS_DIR)/5_route.odb
+read_db $::env(RESULTS_DIR)/6_eco.odb
 set_layer_parasitics
 
 set ::clock_tree_built 1
 read_modes
 in_every_mode {set_propagated_clock [all_clocks]}
 
-# fill the rows
-# Decap cells stay out, because after routing they can break spacing to the wires.
-filler_placement FILLER*
-global_connect
+# check the filled rows
 check_placement -verbose
 check_macros {R0 MY}
 check_supplies {VDD VSS}
@@ -43,6 +40,7 @@ set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 extract_parasitics -ext_model_file $rules
 write_spef $::env(RESULTS_DIR)/6_final.spef
 read_spef $::env(RESULTS_DIR)/6_final.spef
+read_modes_by_corner
 report_stage 6_final
 note_figure 6_final drc $violations 6
 note_figure 6_final antenna_violations $antennas

@@ -4,7 +4,7 @@ source flow/ljpme_spreader/setup.tcl
 source flow/ljpme_spreader/timing.tcl
 source $::env(LAYOUT_HOOKS)
 read_corner_views
-read_db $::env(RESULTS_DIR)/5_route.odb
+read_db $::env(RESULTS_DIR)/6_eco.odb
 set_layer_parasitics
 set ::clock_tree_built 1
 read_modes
@@ -20,10 +20,7 @@ foreach inst [$block getInsts] {
 set root_box [[$block findInst htree_root] getBBox]
 set root_x [expr {([$root_box xMin] + [$root_box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
 
-# fill the rows
-# Decap cells stay out, because after routing they can break spacing to the wires.
-filler_placement FILLER*
-global_connect
+# check the filled rows
 check_placement -verbose
 check_macros {R0 MY}
 check_supplies {VDD VSS}
@@ -45,6 +42,7 @@ write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_R [lmap vt {R L SL} {list 
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 extract_parasitics -for_timing -ext_model_file $rules
 write_spef $::env(RESULTS_DIR)/6_final.spef
+read_modes_by_corner
 report_stage 6_final
 note_stage_figure 6_final drc $violations 6
 note_stage_figure 6_final functional_setup_ps [format %.1f [functional_setup_slack]]
