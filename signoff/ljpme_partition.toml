@@ -85,13 +85,15 @@ reason = "the RTL ties the scan outputs low, and the layout swaps in scan flops 
 # goals of release 1.2, set from the trial layouts p21e and t13e of run record p21, since the scan signals timed at
 # the test rate and the SRAM clocks hung early recover few cells; the aims of a tenth less against release 1.0 are
 # out of reach of these causes (README, Release 1.2)
+# Release 1.3 raises the area and cell goals by the spare cells' own area and count and no more (38 islands of
+# 15 cells, 1.414 um2 each; specification, section Spare cells).
 [[goal]]
 figure = "cell_area_um2"
-max = 5320
+max = 5373.7
 
 [[goal]]
 figure = "placed_cells"
-max = 42350
+max = 42920
 
 [[goal]]
 figure = "power_mw"

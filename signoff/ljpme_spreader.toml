@@ -85,13 +85,15 @@ reason = "every register is a full 32-bit word and there is no WSTRB, so the byt
 # goals of release 1.2, set from the trial layouts p21e and t13e of run record p21, since the scan signals timed at
 # the test rate and the SRAM clocks hung early recover few cells; the aims of a tenth less against release 1.0 are
 # out of reach of these causes (README, Release 1.2)
+# Release 1.3 raises the area and cell goals by the spare cells' own area and count and no more (26 islands of
+# 15 cells, 1.414 um2 each; specification, section Spare cells).
 [[goal]]
 figure = "cell_area_um2"
-max = 4110
+max = 4146.8
 
 [[goal]]
 figure = "placed_cells"
-max = 24700
+max = 25090
 
 [[goal]]
 figure = "power_mw"
