@@ -33,30 +33,30 @@ Changes tried
 Runs
 ----
 
-==============================================  =============  ===========  ===========  ============
-Layout                                          SRAM clock at  Hold cells,  Placed       Flow setup,
-                                                FF, aim        clock/final  cells        final
-==============================================  =============  ===========  ===========  ============
-p20 (release 1.1)                               110 to 147,    1,213 /      42,386       +21.6 ps
-                                                aim 95 to 112  2,089
-p21a: scan changes, unbuffered spine            176 to 201,    2,596 / -    stopped
+==============================================  ==============  ===========  ============  ============
+Layout                                          SRAM clock at   Hold cells,  Placed        Flow setup,
+                                                FF, aim         clock/final  cells         final
+==============================================  ==============  ===========  ============  ============
+p20 (release 1.1)                               110 to 147,     1,213 /      42,386        +21.6 ps
+                                                aim 95 to 112   2,089
+p21a: scan changes, unbuffered spine            176 to 201,     2,596 / -    stopped
                                                 aim 110
-p21b: spine repeated every 30 um                128 to 161,    - / -        stopped
+p21b: spine repeated every 30 um                128 to 161,     - / -        stopped
                                                 aim 110
-p21c: and the SRAM row flipped                  123 to 126,    1,001 / -    stopped at   -703 ps at
-                                                aim 125                     global route global route
-p21d: scan changes, p20's clock method          not read       1,148 / -    stopped at   -147 ps at
-                                                                            global route global route
-p21e: p21d from p20's synthesized netlist       not read       1,248 /      42,266       +9.7 ps
-                                                               2,493
-t12 (release 1.1)                               not read       - / 1,392    25,097       +2.9 ps
-t13a over p21e: scan changes                    not read       - / 2,448    26,268       +44.9 ps
-t13b: and the top's SRAM gates hung early       219 to 234,    - / 2,051    25,837       +12.3 ps
+p21c: and the SRAM row flipped                  123 to 126,     1,001 / -    stopped at    -703 ps at
+                                                aim 125                      global route  global route
+p21d: scan changes, p20's clock method          not read        1,148 / -    stopped at    -147 ps at
+                                                                             global route  global route
+p21e: p21d from p20's synthesized netlist       not read        1,248 /      42,266        +9.7 ps
+                                                                2,493
+t12 (release 1.1)                               not read        - / 1,392    25,097        +2.9 ps
+t13a over p21e: scan changes                    not read        - / 2,448    26,268        +44.9 ps
+t13b: and the top's SRAM gates hung early       219 to 234,     - / 2,051    25,837        +12.3 ps
                                                 aim 209 to 210
-t13d: and the strips balanced at SS and FF      215 to 230,    - / 987      24,940       +9.4 ps
+t13d: and the strips balanced at SS and FF      215 to 230,     - / 987      24,940        +9.4 ps
                                                 aim 222 to 224
-t13e: and the scan pins' exception              not read       - / 800      24,595       +82.5 ps
-==============================================  =============  ===========  ===========  ============
+t13e: and the scan pins' exception              not read        - / 800      24,595        +82.5 ps
+==============================================  ==============  ===========  ============  ============
 
 An unbuffered wire of 160 um from the port took 150 ps at FF (p21a). Repeated every 30 um, the spine
 brought the inner SRAMs to 128 ps and the outer to 161 ps, later than the register tree's nets had,
