@@ -17,33 +17,33 @@ rebuilt after synthesis.
 
 ``ljpme_partition`` (count, and area in um²):
 
-=====================  ========  ======  =====  =====  =====  ======  =========
-Unit                   Synthesis Repair  Remap  Hold   Clock  Total   Area
-=====================  ========  ======  =====  =====  =====  ======  =========
-``g_lane[0]``, ``[1]`` 20,440    2,482   2,394  169    35     25,520  3,307.6
-``g_bank[0..3]``       8,091     1,822   112    351    84     10,461  1,253.0
-``u_readout``          1,309     2,106   99     677    35     4,226   485.5
-``u_broadcast``        540       1,419   0      995    8      2,962   317.1
-``u_sequencer``        668       300     3      54     23     1,048   151.1
-other                  96        36      0      3      4      139     17.4
-total                  31,144    8,165   2,608  2,249  189    44,356  5,531.8
-=====================  ========  ======  =====  =====  =====  ======  =========
+======================  =========  ======  =====  =====  =====  ======  =========
+Unit                    Synthesis  Repair  Remap  Hold   Clock  Total   Area
+======================  =========  ======  =====  =====  =====  ======  =========
+``g_lane[0]``, ``[1]``  20,440     2,482   2,394  169    35     25,520  3,307.6
+``g_bank[0..3]``        8,091      1,822   112    351    84     10,461  1,253.0
+``u_readout``           1,309      2,106   99     677    35     4,226   485.5
+``u_broadcast``         540        1,419   0      995    8      2,962   317.1
+``u_sequencer``         668        300     3      54     23     1,048   151.1
+other                   96         36      0      3      4      139     17.4
+total                   31,144     8,165   2,608  2,249  189    44,356  5,531.8
+======================  =========  ======  =====  =====  =====  ======  =========
 
 ``ljpme_spreader``, own cells:
 
-=================================  ========  ======  =====  =====  =====  ======  =========
-Unit                               Synthesis Repair  Remap  Hold   Clock  Total   Area
-=================================  ========  ======  =====  =====  =====  ======  =========
-``u_collector.g_entry[*]`` (skid)  3,592     232     32     2,157  219    6,232   1,512.2
-``u_collector``                    3,762     1,156   7      27     35     4,987   670.5
-``u_weights_x``, ``_y``, ``_z``    8,275     149     73     8      29     8,534   1,115.7
-``u_scheduler``                    1,530     280     90     13     39     1,953   335.8
-``u_atom_fifo`` with its SRAMs     1,153     184     10     536    14     1,898   218.1
-``u_axi``                          916       267     0      207    25     1,415   189.6
-``u_table`` with its SRAM          461       15      5      415    4      900     98.0
-partition pins, registers, other   284       330     0      27     4      1,119   89.7
-total                              19,973    2,613   217    3,390  369     27,038   4,229.6
-=================================  ========  ======  =====  =====  =====  ======  =========
+=================================  =========  ======  =====  =====  =====  =======  =========
+Unit                               Synthesis  Repair  Remap  Hold   Clock  Total    Area
+=================================  =========  ======  =====  =====  =====  =======  =========
+``u_collector.g_entry[*]`` (skid)  3,592      232     32     2,157  219    6,232    1,512.2
+``u_collector``                    3,762      1,156   7      27     35     4,987    670.5
+``u_weights_x``, ``_y``, ``_z``    8,275      149     73     8      29     8,534    1,115.7
+``u_scheduler``                    1,530      280     90     13     39     1,953    335.8
+``u_atom_fifo`` with its SRAMs     1,153      184     10     536    14     1,898    218.1
+``u_axi``                          916        267     0      207    25     1,415    189.6
+``u_table`` with its SRAM          461        15      5      415    4      900      98.0
+partition pins, registers, other   284        330     0      27     4      1,119    89.7
+total                              19,973     2,613   217    3,390  369     27,038    4,229.6
+=================================  =========  ======  =====  =====  =====  =======  =========
 
 The totals also count 476 tie cells, 470 of them on the west partitions' unused inputs.
 
@@ -155,16 +155,16 @@ at least two cycles, so none can go.
 What each change can recover
 ----------------------------
 
-========================================================  ======================  ==================
-Change                                                    Partition               Top
-========================================================  ======================  ==================
-gate each SRAM clock by its enable                        -13.3 mW                -13.3 mW own,
-                                                                                  -66.5 mW block
+========================================================  =======================  ==================
+Change                                                    Partition                Top
+========================================================  =======================  ==================
+gate each SRAM clock by its enable                        -13.3 mW                 -13.3 mW own,
+                                                                                   -66.5 mW block
 hold budgets: outputs carry the 40 ps, inputs 0           about -1,500 hold cells
-scan chains stitched by clock gate                        about -200 hold cells   about -2,000
+scan chains stitched by clock gate                        about -200 hold cells    about -2,000
 sticky bit from trailing zeros                            -1,470 cells, -145 um²
 scan input budget of 600 ps (frees the hold repair)       margin, not cells
-========================================================  ======================  ==================
+========================================================  =======================  ==================
 
 The SRAM clock gates cost one gate and one buffer per SRAM, and the gates delay each SRAM's clock by about
 25 ps at FF, so the SRAMs' inputs need some hold cells back.

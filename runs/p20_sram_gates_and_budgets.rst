@@ -1,5 +1,5 @@
 Partition with SRAM clock gates, new hold budgets and the trailing-zero sticky bit (p20)
-=======================================================================================
+========================================================================================
 
 Run p20 builds the partition from the causes of run record a01: each SRAM's clock gated by its enable, the
 broadcast and readout outputs carrying the 40 ps of skew in place of the inputs, the scan inputs at 600 ps,
@@ -47,17 +47,17 @@ Result
   ljpme_partition 6_final: WNS 21.6 ps, TNS 0.0 ps, hold 10.1 ps, utilization 57.0%, 42386 cells (SLVT 6.7%)
   ljpme_partition 6_final: 2089 hold cells, 140.7 um2, 2.6% of standard-cell area
 
-==========================================  ==============  ==============
-Figure                                      p19             p20
-==========================================  ==============  ==============
-synthesized cells                           33,415          32,285
-placed cells                                44,356          42,386
-repair buffers                              8,165           7,777
-hold cells                                  2,249           2,089
-standard-cell area, flow                    5,644.9 um²     5,440.1 um²
-die                                         197.86 x 152.82 197.75 x 152.55
-flow setup / hold at the end                +1.5 / -1.9 ps  +21.6 / +10.1 ps
-==========================================  ==============  ==============
+==========================================  ===============  ================
+Figure                                      p19              p20
+==========================================  ===============  ================
+synthesized cells                           33,415           32,285
+placed cells                                44,356           42,386
+repair buffers                              8,165            7,777
+hold cells                                  2,249            2,089
+standard-cell area, flow                    5,644.9 um²      5,440.1 um²
+die                                         197.86 x 152.82  197.75 x 152.55
+flow setup / hold at the end                +1.5 / -1.9 ps   +21.6 / +10.1 ps
+==========================================  ===============  ================
 
 The hold repair now reaches its 10 ps margin. The scan inputs' path to the first flop of each chain has room
 for it, and the budget split left few input paths to pad. Of the 2,089 hold cells, about 1,120 pad the SRAMs'
