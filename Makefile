@@ -663,12 +663,41 @@ cell-causes-top:
 
 cell-causes: cell-causes-partition cell-causes-top
 
+# worst hold of the paths from the scan input ports of each routed level at FF, in each mode, one level and mode a
+# session; the top reads the routed partition's views and reports the paths to their scan pins too; a report for the
+# run records, not a check
+SCAN_HOLD_DIR = $(BUILD)/scan_hold
+SCAN_HOLD_SDC_partition_func = $(PART_SDC)
+SCAN_HOLD_SDC_partition_shift = $(PART_SHIFT_SDC)
+SCAN_HOLD_SDC_top_func = $(TOP_SDC)
+SCAN_HOLD_SDC_top_shift = $(TOP_SHIFT_SDC)
+
+# run one session and print its figures: level, mode, environment, libraries, LEFs, final views
+define scan_hold_session
+	@mkdir -p $(SCAN_HOLD_DIR)
+	@$($(3)) CORNER=ff MODE=$(2) SDC_FILE=$(SCAN_HOLD_SDC_$(1)_$(2)) LIB_FILES='$(4)' ADDITIONAL_LEFS='$(5)' \
+	  DB_FILE=$(6).odb SPEF_FILE=$(6).spef $(LAYOUT) -log $(SCAN_HOLD_DIR)/$(1)_$(2).log scripts/report_scan_hold.tcl \
+	  > /dev/null 2>&1; status=$$?; grep "^scan hold:" $(SCAN_HOLD_DIR)/$(1)_$(2).log; \
+	  [ $$status -eq 0 ] || { grep -m 3 "^Error\|ERROR" $(SCAN_HOLD_DIR)/$(1)_$(2).log; exit 1; }
+endef
+
+scan-hold-partition-%:
+	$(call scan_hold_session,partition,$*,PART_ENV,$(FF_LIBS) $(SRAM_LIB),$(SRAM_LEF),$(PART_FINAL))
+
+scan-hold-top-%:
+	$(call scan_hold_session,top,$*,TOP_ENV,$(FF_LIBS) $(SRAM_LIB) $(REGFILE_LIB) $(PART_VIEW_DIR)/$(PART)_ff.lib,\
+	  $(SRAM_LEF) $(REGFILE_LEF) $(PART_VIEW_DIR)/$(PART).lef,$(TOP_FINAL))
+
+scan-hold:
+	@$(MAKE) --no-print-directory scan-hold-partition-func scan-hold-partition-shift scan-hold-top-func \
+	  scan-hold-top-shift
+
 # power of each signed-off level by cell group and threshold class, from the sign-off command's power run
 power-groups:
 	@python3 scripts/report_power_groups.py $(PART) --signoff $(BUILD)/signoff
 	@python3 scripts/report_power_groups.py $(TOP) --signoff $(BUILD)/signoff
 
-.PHONY: cell-causes cell-causes-partition cell-causes-top power-groups
+.PHONY: cell-causes cell-causes-partition cell-causes-top scan-hold power-groups
 
 # the top's bumps as sign-off's power sources, written by the power grid stage
 # signoff/$(TOP).sources.toml is committed; 'make power-sources' writes it again, and 'make signoff' stops if it
