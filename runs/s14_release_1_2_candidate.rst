@@ -112,4 +112,8 @@ What was not done or stays weak
 - Power on the workload is 199.52 mW against 199.3 mW in release 1.1.
 - The hold query on the scan inputs is an ad hoc report and is not committed. Its release 1.1 figures
   come from the rebuild of ``008a022``, whose layouts equal p20 and t12 (42,386 and 25,097 cells, 2,089
-  and 1,392 hold cells).
+  and 1,392 hold cells). The query from the scan input ports was later committed as ``make scan-hold``.
+  On this run's layouts it repeats the partition's release 1.2 figures (+8.68 ps in both modes, from
+  ``scan_in[5]``), but not the top's. The top's +10.2 ps is the worst hold at any flop's scan input, a
+  scan link inside ``u_collector``, and no path from a scan input port. From the top's scan input ports
+  ``make scan-hold`` gives +23.79 ps in both modes, and +67.91 ps to the partitions' scan pins.

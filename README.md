@@ -45,7 +45,7 @@ In the neighbor hold rows the shift mode has the same hold slack and endpoint as
 Release 1.2 is the design at the layouts p21e and t13e, at the locked outline, with the hand-off views of `make handoff`. Its figures come from commit `fbf7970`, signed off by one `make signoff RELEASE=1` from a fresh clone (run s15), with `make handoff` in the same clone (run record s15, section Hand-off views). The RTL is that of release 1.1. The constraints and the flow changed (run records p21 and s14).
 
 Closed:
-- The scan signals are timed as sign-off times them. The functional mode holds `scan_en` low in every repair stage of the layout and in the top's synthesis, and the shift mode leaves it free, so that its transitions are timed at the test rate (shift setup +6.92 ns in the partition and +6.17 ns at the top, s15). Placement builds the `scan_en` net for its fanout, slew and load with the enable free. The partition's `scan_en` took 150 repair buffers, against 242 in release 1.1 (run record s14).
+- The scan signals are timed as sign-off times them. The functional mode holds `scan_en` low in every repair stage of the layout and in the top's synthesis, and the shift mode leaves it free, so that its transitions are timed at the test rate (shift setup +6.92 ns in the partition and +6.17 ns at the top, s15). Placement builds the `scan_en` net for its fanout, slew and load with the enable free. The partition's `scan_en` took 150 repair buffers, against 242 in release 1.1 (run record s14). The scan inputs' hold at FF is the same in both modes: +8.68 ps from the partition's scan input ports, and at the top +23.79 ps from its ports and +67.91 ps to the partitions' scan pins (`make scan-hold` on the layouts of run s14, whose DEF files s15 rebuilt equal).
 - The partitions' scan input pins get the shift mode's ten cycles in the top's functional mode. The exception rests on each scan input reaching only its chain's first flop, which the own scan check proves on the routed partition. The top's worst functional setup rose from +15.1 ps, on those paths, to +90.3 ps.
 - The top's SRAM gates hang early on the west strip's tree, within 10 ps of their aim at FF, and the strips' taps are balanced at SS and FF together. The top's hold cells at SRAM pins fell from 571 to 38, and its hold cells from 1,392 to 800.
 - Both levels signed off with the release bars at the locked outline, with the 1.2 goals met (s15). The own checks passed, and each of them failed on its broken copy.
@@ -135,7 +135,7 @@ The test command is `make ci`; CI calls it through `.ci/run`. It runs, in about 
 - the floorplan and scan target check, and the same check on three broken copies, where it must fail,
 - the flow's own checks on the placed partition as built and on broken inputs (a constraint query that matches nothing, outputs without a delay, a turned SRAM, a cell without its supply, a port without a pin), the reference model's case check on a case with one wrong expected value, and the equivalence check on a copy of the netlist with one XOR gate made an XNOR, where each must fail.
 
-Other targets: `make signoff` (both levels from a clean checkout to GDS, the sign-off command on each, then the own checks and their fault runs; `make signoff RELEASE=1` applies the release bars), `make finish-partition views-partition` and `make finish-top` (each level to GDS), `make handoff` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of each level, and the H-tree script, in `build/handoff/`), `make own-checks` (the project's own checks on the routed levels), `make own-faults` (each own check, and the check of the committed power sources, on a broken copy, where it must fail), `make power-sources` (the top's bump array for sign-off's drop, `signoff/ljpme_spreader.sources.toml`), `make placed-cells` (the routed cells of each level by origin), `make margins` (what sets the partition's thin margins, a report), `make count` (cell counts at one and two lanes), `make cell-causes` (the placed cells of each level by unit and by the path that each inserted cell serves), `make power-groups` (the power of each signed-off level by cell group), `make readme-picture`. The whole sign-off of a level is `signoff run signoff/NAME.toml`, partition first.
+Other targets: `make signoff` (both levels from a clean checkout to GDS, the sign-off command on each, then the own checks and their fault runs; `make signoff RELEASE=1` applies the release bars), `make finish-partition views-partition` and `make finish-top` (each level to GDS), `make handoff` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of each level, and the H-tree script, in `build/handoff/`), `make own-checks` (the project's own checks on the routed levels), `make own-faults` (each own check, and the check of the committed power sources, on a broken copy, where it must fail), `make power-sources` (the top's bump array for sign-off's drop, `signoff/ljpme_spreader.sources.toml`), `make placed-cells` (the routed cells of each level by origin), `make margins` (what sets the partition's thin margins, a report), `make count` (cell counts at one and two lanes), `make cell-causes` (the placed cells of each level by unit and by the path that each inserted cell serves), `make scan-hold` (the worst hold at FF of the paths from each level's scan input ports in both modes, and at the top of those to the partitions' scan pins, a report), `make power-groups` (the power of each signed-off level by cell group), `make readme-picture`. The whole sign-off of a level is `signoff run signoff/NAME.toml`, partition first.
 
 The design needs the machine's `signoff` command, which is the project's sign-off (only SIGNOFF PASS is signed off), and the synthesis, layout, simulation and equivalence tools named in `tools/README.rst`, with Verilator, OpenROAD, Yosys, KLayout's Python module and Python 3 and the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`). `build/` holds every result and is not committed.
 
