@@ -670,6 +670,34 @@ power-groups:
 
 .PHONY: cell-causes cell-causes-partition cell-causes-top power-groups
 
+# spare cells of each level by island and type, and their distance from each unit's registers; a report, not a check
+# Point SPARES_PART_DEF or SPARES_TOP_DEF at a placed DEF to report a level before it is routed.
+SPARES_DIR = $(BUILD)/spares
+SPARE_PREFIX = spare_
+SPARES_PART_DEF ?= $(PART_FINAL).def
+SPARES_TOP_DEF ?= $(TOP_FINAL).def
+SPARE_REPORT = SPARE_PREFIX=$(SPARE_PREFIX) $(VIEWER) scripts/report_spares.tcl
+
+define spare_report
+	@DEF_FILE=$(2) LEVEL=$(1) REPORT_FILE=$(SPARES_DIR)/$(1).txt ADDITIONAL_LEFS='$(3)' $(SPARE_REPORT) \
+	  > $(SPARES_DIR)/$(1).log 2>&1 || { grep "^spares:\|rror" $(SPARES_DIR)/$(1).log; exit 1; }
+	@cat $(SPARES_DIR)/$(1).txt
+	@grep "^spares: $(1) " $(SPARES_DIR)/$(1).log
+endef
+
+spares-partition:
+	@mkdir -p $(SPARES_DIR)
+	$(call spare_report,$(PART),$(SPARES_PART_DEF),$(SRAM_LEF))
+
+spares-top:
+	@mkdir -p $(SPARES_DIR)
+	$(call spare_report,$(TOP),$(SPARES_TOP_DEF),$(SRAM_LEF) $(REGFILE_LEF) $(PART_LEF))
+
+spares:
+	@$(MAKE) --no-print-directory -k spares-partition spares-top
+
+.PHONY: spares spares-partition spares-top
+
 # the top's bumps as sign-off's power sources, written by the power grid stage
 # signoff/$(TOP).sources.toml is committed; 'make power-sources' writes it again, and 'make signoff' stops if it
 # differs from the grid that the layout was built with.

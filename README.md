@@ -135,7 +135,7 @@ The test command is `make ci`; CI calls it through `.ci/run`. It runs, in about 
 - the floorplan and scan target check, and the same check on three broken copies, where it must fail,
 - the flow's own checks on the placed partition as built and on broken inputs (a constraint query that matches nothing, outputs without a delay, a turned SRAM, a cell without its supply, a port without a pin), the reference model's case check on a case with one wrong expected value, and the equivalence check on a copy of the netlist with one XOR gate made an XNOR, where each must fail.
 
-Other targets: `make signoff` (both levels from a clean checkout to GDS, the sign-off command on each, then the own checks and their fault runs; `make signoff RELEASE=1` applies the release bars), `make finish-partition views-partition` and `make finish-top` (each level to GDS), `make handoff` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of each level, and the H-tree script, in `build/handoff/`), `make own-checks` (the project's own checks on the routed levels), `make own-faults` (each own check, and the check of the committed power sources, on a broken copy, where it must fail), `make power-sources` (the top's bump array for sign-off's drop, `signoff/ljpme_spreader.sources.toml`), `make placed-cells` (the routed cells of each level by origin), `make margins` (what sets the partition's thin margins, a report), `make count` (cell counts at one and two lanes), `make cell-causes` (the placed cells of each level by unit and by the path that each inserted cell serves), `make power-groups` (the power of each signed-off level by cell group), `make readme-picture`. The whole sign-off of a level is `signoff run signoff/NAME.toml`, partition first.
+Other targets: `make signoff` (both levels from a clean checkout to GDS, the sign-off command on each, then the own checks and their fault runs; `make signoff RELEASE=1` applies the release bars), `make finish-partition views-partition` and `make finish-top` (each level to GDS), `make handoff` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of each level, and the H-tree script, in `build/handoff/`), `make own-checks` (the project's own checks on the routed levels), `make own-faults` (each own check, and the check of the committed power sources, on a broken copy, where it must fail), `make power-sources` (the top's bump array for sign-off's drop, `signoff/ljpme_spreader.sources.toml`), `make placed-cells` (the routed cells of each level by origin), `make margins` (what sets the partition's thin margins, a report), `make count` (cell counts at one and two lanes), `make cell-causes` (the placed cells of each level by unit and by the path that each inserted cell serves), `make power-groups` (the power of each signed-off level by cell group), `make spares` (the spare cells of each level by island and type, and the distance from each unit's registers to the nearest spare of each type, a report), `make readme-picture`. The whole sign-off of a level is `signoff run signoff/NAME.toml`, partition first.
 
 The design needs the machine's `signoff` command, which is the project's sign-off (only SIGNOFF PASS is signed off), and the synthesis, layout, simulation and equivalence tools named in `tools/README.rst`, with Verilator, OpenROAD, Yosys, KLayout's Python module and Python 3 and the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`). `build/` holds every result and is not committed.
 
