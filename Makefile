@@ -387,13 +387,17 @@ ci-early: place-partition synth-top
 	@echo "ci: early sign-off of $(TOP)"
 	@signoff run signoff/$(TOP).toml --early $(TOP_NETLIST) -j $(CI_CORES) --out $(CI_DIR)/early/$(TOP)
 
-# floorplan and scan targets of the placed partition
+# floorplan, scan and spare cell targets of the placed partition
+# Point TARGETS_DEF at a copy of a placed DEF to check it without the layout stages.
+TARGETS_DEF ?= $(PART_DIR)/3_place.def
 TARGET_CHECK = NETLIST=$(PART_NETLIST) TARGETS_FILE=flow/$(PART)/targets.tcl ADDITIONAL_LEFS='$(SRAM_LEF)' \
   $(VIEWER) scripts/check_targets.tcl
 
-ci-targets: place-partition
+$(PART_DIR)/3_place.def: $(PART_DIR)/3_place.odb ;
+
+ci-targets: $(TARGETS_DEF)
 	@mkdir -p $(CI_DIR)
-	@DEF_FILE=$(PART_DIR)/3_place.def SETTINGS_FILE=flow/$(PART)/setup.tcl $(TARGET_CHECK) > $(CI_DIR)/targets.log 2>&1; \
+	@DEF_FILE=$(TARGETS_DEF) SETTINGS_FILE=flow/$(PART)/setup.tcl $(TARGET_CHECK) > $(CI_DIR)/targets.log 2>&1; \
 	  status=$$?; grep -i "^targets:\|error" $(CI_DIR)/targets.log; exit $$status
 
 # Feed the check broken copies, each made by one edit, and pass only if the expected target fails on each.
@@ -414,13 +418,13 @@ define target_fault
 	@echo "ci: '$(6)' caught $(1)"
 endef
 
-ci-targets-fault: place-partition
-	$(call target_fault,one SRAM flipped,sram_flip,$(SRAM_FLIP),$(PART_DIR)/3_place.def,\
-	  DEF_FILE=$(FAULT_DIR)/sram_flip/3_place.def SETTINGS_FILE=flow/$(PART)/setup.tcl,SRAM pins face)
+ci-targets-fault: $(TARGETS_DEF)
+	$(call target_fault,one SRAM flipped,sram_flip,$(SRAM_FLIP),$(TARGETS_DEF),\
+	  DEF_FILE=$(FAULT_DIR)/sram_flip/$(notdir $(TARGETS_DEF)) SETTINGS_FILE=flow/$(PART)/setup.tcl,SRAM pins face)
 	$(call target_fault,a signal layer above M5,layer_raise,$(LAYER_RAISE),flow/$(PART)/setup.tcl,\
-	  DEF_FILE=$(PART_DIR)/3_place.def SETTINGS_FILE=$(FAULT_DIR)/layer_raise/setup.tcl,routing layers in the settings)
-	$(call target_fault,one scan input cut,scan_cut,$(SCAN_CUT),$(PART_DIR)/3_place.def,\
-	  DEF_FILE=$(FAULT_DIR)/scan_cut/3_place.def SETTINGS_FILE=flow/$(PART)/setup.tcl,scan chains)
+	  DEF_FILE=$(TARGETS_DEF) SETTINGS_FILE=$(FAULT_DIR)/layer_raise/setup.tcl,routing layers in the settings)
+	$(call target_fault,one scan input cut,scan_cut,$(SCAN_CUT),$(TARGETS_DEF),\
+	  DEF_FILE=$(FAULT_DIR)/scan_cut/$(notdir $(TARGETS_DEF)) SETTINGS_FILE=flow/$(PART)/setup.tcl,scan chains)
 
 .PHONY: ci-function ci-model ci-early ci-targets ci-targets-fault
 

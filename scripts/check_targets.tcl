@@ -383,6 +383,7 @@ proc chain_successors {start} {
       continue
     }
     dict set seen $net 1
+    dict set ::chain_nets $net 1
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
@@ -412,6 +413,7 @@ proc chain_successors {start} {
 
 # walk each chain from scan_in[i], from SI to Q or QN and on to the next SI
 set chain_count [setting $settings scan_chains]
+set chain_nets [dict create]
 set lengths {}
 set misrouted {}
 set on_chain [dict create]
@@ -482,6 +484,9 @@ set off_chain 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
   if {[string match $plain_flop_pattern $name]} {
+    if {[string match ${spare_prefix}* [$inst getName]]} {
+      continue
+    }
     incr plain_flops
   } elseif {[string match $scan_flop_pattern $name]} {
     incr scan_flops
@@ -493,6 +498,264 @@ foreach inst [$block getInsts] {
 target "scan flops on a chain" "every flop" \
   "[dict size $on_chain] of $scan_flops, $plain_flops without scan" \
   [expr {$scan_flops > 0 && $off_chain == 0 && $plain_flops == 0 && $twice == 0}]
+
+# Spare cells
+
+proc spare_type {inst} {
+  if {[regexp "^${::spare_prefix}i(\\d+)_(\[a-z0-9\]+)_\\d+\$" [string map {\\ ""} [$inst getName]] -> island type]} {
+    return [list $island $type]
+  }
+  return {}
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+# sort the spares into islands and count each island's cell types
+set spares {}
+set spare_islands [dict create]
+set spare_centres [dict create]
+set misnamed {}
+foreach inst [$block getInsts] {
+  if {![string match ${spare_prefix}* [$inst getName]]} {
+    continue
+  }
+  lappend spares $inst
+  set parts [spare_type $inst]
+  if {$parts eq "" || ![dict exists $target_island_cells [lindex $parts 1]]} {
+    lappend misnamed [$inst getName]
+    continue
+  }
+  lassign $parts island type
+  dict update spare_islands $island cells {
+    dict incr cells $type
+  }
+  dict lappend spare_centres $type [centre $inst]
+}
+set off_mix {}
+foreach island [lsort -dictionary [dict keys $spare_islands]] {
+  set cells [dict get $spare_islands $island]
+  foreach type [lsort -unique [concat [dict keys $cells] [dict keys $target_island_cells]]] {
+    set count [expr {[dict exists $cells $type] ? [dict get $cells $type] : 0}]
+    if {$count != [dict get $target_island_cells $type]} {
+      lappend off_mix "i$island $type $count"
+    }
+  }
+}
+set island_cells [tcl::mathop::+ {*}[dict values $target_island_cells]]
+set measured [format "%d islands, %d cells, %d islands off the mix" [dict size $spare_islands] [llength $spares] \
+  [llength [lsort -unique [lmap entry $off_mix {lindex $entry 0}]]]]
+if {[llength $misnamed] > 0} {
+  append measured ", [llength $misnamed] misnamed"
+}
+target "spare islands" "$target_spare_islands islands of $island_cells cells" $measured \
+  [expr {[dict size $spare_islands] == $target_spare_islands && [llength $off_mix] == 0 && [llength $misnamed] == 0}]
+foreach fault [lrange [concat $off_mix $misnamed] 0 3] {
+  puts "targets:   $fault"
+}
+
+# measure each control register's Manhattan distance, centre to centre, to the nearest spare of each type
+set reach_types [lsearch -all -inline -not [dict keys $target_island_cells] tielo]
+set control_registers 0
+set beyond 0
+set beyond_units [dict create]
+set farthest 0.0
+set farthest_name "none"
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {!([string match $scan_flop_pattern $master_name] || [string match $plain_flop_pattern $master_name])} {
+    continue
+  }
+  set name [string map {\\ ""} [$inst getName]]
+  if {[string match ${spare_prefix}* $name] || [lindex [split $name .] 0] ni $spare_control_units} {
+    continue
+  }
+  incr control_registers
+  lassign [centre $inst] x y
+  set worst 0.0
+  set worst_type ""
+  foreach type $reach_types {
+    set nearest Inf
+    if {[dict exists $spare_centres $type]} {
+      foreach point [dict get $spare_centres $type] {
+        lassign $point spare_x spare_y
+        set nearest [expr {min($nearest, abs($x - $spare_x) + abs($y - $spare_y))}]
+      }
+    }
+    if {$nearest > $worst} {
+      set worst $nearest
+      set worst_type $type
+    }
+  }
+  set worst [expr {$worst / $dbu}]
+  if {$worst > $spare_distance_max} {
+    incr beyond
+    dict incr beyond_units [lindex [split $name .] 0]
+  }
+  if {$worst > $farthest} {
+    set farthest $worst
+    set farthest_name "$name to $worst_type"
+  }
+}
+set measured [format "%d of %d beyond, worst %.1f um" $beyond $control_registers $farthest]
+if {[llength $spares] == 0} {
+  set measured "no spares, $control_registers registers"
+}
+target "spares near control registers" [format "every type within %.1f um" $spare_distance_max] $measured \
+  [expr {[llength $spares] > 0 && $control_registers > 0 && $beyond == 0}]
+if {$beyond > 0} {
+  puts "targets:   beyond: [join [lmap {unit count} $beyond_units {list $unit $count}] {, }]"
+  puts "targets:   worst $farthest_name"
+}
+
+# keep every island out of the SRAM halos and below the SRAM row, since the bank channels open upwards from there
+set row_bottom Inf
+foreach entry $srams {
+  set row_bottom [expr {min($row_bottom, [[[lindex $entry 0] getBBox] yMin] - $halo_y * $dbu)}]
+}
+set island_boxes [dict create]
+foreach inst $spares {
+  set parts [spare_type $inst]
+  if {$parts eq ""} {
+    continue
+  }
+  set island [lindex $parts 0]
+  set box [$inst getBBox]
+  if {[dict exists $island_boxes $island]} {
+    lassign [dict get $island_boxes $island] x0 y0 x1 y1
+    dict set island_boxes $island [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+      [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+  } else {
+    dict set island_boxes $island [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set in_halo 0
+set above_row 0
+set highest -Inf
+dict for {island box} $island_boxes {
+  lassign $box x0 y0 x1 y1
+  set highest [expr {max($highest, $y1)}]
+  if {$y1 > $row_bottom} {
+    incr above_row
+  }
+  foreach halo $halos {
+    lassign $halo hx0 hy0 hx1 hy1
+    if {$x0 < $hx1 && $hx0 < $x1 && $y0 < $hy1 && $hy0 < $y1} {
+      incr in_halo
+      break
+    }
+  }
+}
+set measured [format "%d in a halo, %d above, highest top %.2f um" $in_halo $above_row [microns $highest]]
+if {[dict size $island_boxes] == 0} {
+  set measured "no islands"
+}
+target "spare islands clear of the SRAMs" [format "outside halos, below %.2f um" [microns $row_bottom]] $measured \
+  [expr {[dict size $island_boxes] > 0 && [llength $srams] > 0 && $in_halo == 0 && $above_row == 0}]
+
+# tie every spare input to a spare TIELO that drives nothing else, and leave every output open
+proc spare_tie_net {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    return 0
+  }
+  set drivers [lmap iterm [$net getITerms] {if {[$iterm isOutputSignal]} {set iterm} else continue}]
+  if {[llength $drivers] != 1} {
+    return 0
+  }
+  set inst [[lindex $drivers 0] getInst]
+  return [expr {[string match ${::spare_prefix}* [$inst getName]]
+                && [string match $::spare_tie_pattern [[$inst getMaster] getName]]}]
+}
+
+# Whether a net hangs on the clock port, through repeaters and clock gates
+proc on_clock {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $::target_clock_port} {
+        return 1
+      }
+    }
+    set drivers [lmap iterm [$net getITerms] {if {[$iterm isOutputSignal]} {set iterm} else continue}]
+    if {[llength $drivers] != 1} {
+      return 0
+    }
+    set inst [[lindex $drivers 0] getInst]
+    set master [$inst getMaster]
+    if {[string match ICG* [$master getName]]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[is_repeater $master]} {
+      set inputs [lmap iterm [$inst getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
+      set net [[lindex $inputs 0] getNet]
+    } else {
+      return 0
+    }
+  }
+  return 0
+}
+
+set spare_inputs 0
+set untied {}
+set spare_outputs 0
+set driving {}
+set spare_flops 0
+set unclocked {}
+foreach inst $spares {
+  set tie [string match $spare_tie_pattern [[$inst getMaster] getName]]
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin "[$inst getName]/[$mterm getName]"
+    if {[$mterm getIoType] eq "INPUT" && [$mterm getName] eq "CLK"} {
+      incr spare_flops
+      if {![on_clock [$iterm getNet]]} {
+        lappend unclocked $pin
+      }
+    } elseif {[$mterm getIoType] eq "INPUT"} {
+      incr spare_inputs
+      if {![spare_tie_net [$iterm getNet]]} {
+        lappend untied $pin
+      }
+    } elseif {!$tie} {
+      incr spare_outputs
+      if {[$iterm getNet] ne "NULL"} {
+        lappend driving $pin
+      }
+    }
+  }
+}
+target "spare tie-offs" "inputs tied low, outputs open" \
+  [format "%d/%d inputs untied, %d/%d outputs on a net" [llength $untied] $spare_inputs [llength $driving] \
+    $spare_outputs] \
+  [expr {$spare_inputs > 0 && $spare_outputs > 0 && [llength $untied] == 0 && [llength $driving] == 0}]
+foreach pin [lrange [concat $untied $driving] 0 3] {
+  puts "targets:   $pin"
+}
+target "spare flops on the clock" "CLK on the $target_clock_port tree" \
+  [format "%d of %d on the clock" [expr {$spare_flops - [llength $unclocked]}] $spare_flops] \
+  [expr {$spare_flops > 0 && [llength $unclocked] == 0}]
+foreach pin [lrange $unclocked 0 3] {
+  puts "targets:   $pin"
+}
+
+# keep every spare pin off the nets that the chain walk above passed through
+set on_chain_nets {}
+dict for {net flag} $chain_nets {
+  foreach iterm [$net getITerms] {
+    if {[string match ${spare_prefix}* [[$iterm getInst] getName]]} {
+      lappend on_chain_nets "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$net getName]"
+    }
+  }
+}
+target "spares off the scan chains" "no spare pin on a chain net" \
+  [format "%d spare pins on %d chain nets" [llength $on_chain_nets] [dict size $chain_nets]] \
+  [expr {[llength $spares] > 0 && [dict size $chain_nets] > 0 && [llength $on_chain_nets] == 0}]
+foreach pin [lrange $on_chain_nets 0 3] {
+  puts "targets:   $pin"
+}
 
 puts "targets: $passes passed, $failures failed"
 if {$failures > 0} {
