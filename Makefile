@@ -402,20 +402,27 @@ ci-targets: $(TARGETS_DEF)
 
 # Feed the check broken copies, each made by one edit, and pass only if the expected target fails on each.
 FAULT_DIR = $(CI_DIR)/faults
-SRAM_FLIP = '0,/(fakeram_256x128 \+ [A-Z]+ \( [0-9]+ [0-9]+ \)) FN ;/s//\1 N ;/'
-LAYER_RAISE = 's/^set signal_layers (M[0-9])-M5$$/set signal_layers \1-M6/'
-SCAN_CUT = '0,/\( [^ ]+ SI \) /s///'
+SRAM_FLIP = sed -E '0,/(fakeram_256x128 \+ [A-Z]+ \( [0-9]+ [0-9]+ \)) FN ;/s//\1 N ;/'
+LAYER_RAISE = sed -E 's/^set signal_layers (M[0-9])-M5$$/set signal_layers \1-M6/'
+SCAN_CUT = sed -E '0,/\( [^ ]+ SI \) /s///'
+# Drop the components and tie nets of island 7 whole, and its pins from any other net.
+ISLAND_DROP = awk '/^ *- spare_i07_/ { skip = 1 } skip { if (/;$$/) skip = 0; next } \
+  { gsub(/ \( spare_i07_[a-z0-9_]+ [A-Z0-9]+ \)/, ""); print }'
+# Move the input of island 0's buffer from its tie net onto the net of scan_in[0].
+SPARE_ON_SCAN = awk '{ gsub(/ \( spare_i00_buf_0 A \)/, "") } \
+  /^ *- scan_in\[0\] \( PIN/ { sub(/\( PIN scan_in\[0\] \)/, "& ( spare_i00_buf_0 A )") } { print }'
+SPARE_RENAME = sed -E 's/spare_(i00_flop_0)/keep_\1/g'
 
 define target_fault
 	@echo "ci: target check on a copy with $(1)"
 	@mkdir -p $(FAULT_DIR)/$(2)
-	@sed -E $(3) $(4) > $(FAULT_DIR)/$(2)/$(notdir $(4))
+	@$(3) $(4) > $(FAULT_DIR)/$(2)/$(notdir $(4))
 	@! cmp -s $(4) $(FAULT_DIR)/$(2)/$(notdir $(4)) || { echo "ci: the edit for $(1) changed nothing"; exit 1; }
 	@if $(5) $(TARGET_CHECK) > $(FAULT_DIR)/$(2)/check.log 2>&1; then echo "ci: the target check passed $(1)"; exit 1; fi
 	@grep "^targets: .*FAIL$$" $(FAULT_DIR)/$(2)/check.log || true
-	@grep -q "^targets: $(6).*FAIL$$" $(FAULT_DIR)/$(2)/check.log \
-	  || { echo "ci: no failure of '$(6)' with $(1)"; tail -5 $(FAULT_DIR)/$(2)/check.log; exit 1; }
-	@echo "ci: '$(6)' caught $(1)"
+	@grep -q "^targets: $(strip $(6)).*FAIL$$" $(FAULT_DIR)/$(2)/check.log \
+	  || { echo "ci: no failure of '$(strip $(6))' with $(1)"; tail -5 $(FAULT_DIR)/$(2)/check.log; exit 1; }
+	@echo "ci: '$(strip $(6))' caught $(1)"
 endef
 
 ci-targets-fault: $(TARGETS_DEF)
@@ -425,6 +432,14 @@ ci-targets-fault: $(TARGETS_DEF)
 	  DEF_FILE=$(TARGETS_DEF) SETTINGS_FILE=$(FAULT_DIR)/layer_raise/setup.tcl,routing layers in the settings)
 	$(call target_fault,one scan input cut,scan_cut,$(SCAN_CUT),$(TARGETS_DEF),\
 	  DEF_FILE=$(FAULT_DIR)/scan_cut/$(notdir $(TARGETS_DEF)) SETTINGS_FILE=flow/$(PART)/setup.tcl,scan chains)
+	$(call target_fault,one spare island removed,island_drop,$(ISLAND_DROP),$(TARGETS_DEF),\
+	  DEF_FILE=$(FAULT_DIR)/island_drop/$(notdir $(TARGETS_DEF)) SETTINGS_FILE=flow/$(PART)/setup.tcl,spare islands)
+	$(call target_fault,a spare input on a scan net,spare_on_scan,$(SPARE_ON_SCAN),$(TARGETS_DEF),\
+	  DEF_FILE=$(FAULT_DIR)/spare_on_scan/$(notdir $(TARGETS_DEF)) SETTINGS_FILE=flow/$(PART)/setup.tcl,\
+	  spares off the scan chains)
+	$(call target_fault,a spare flop renamed out of the spares,spare_rename,$(SPARE_RENAME),$(TARGETS_DEF),\
+	  DEF_FILE=$(FAULT_DIR)/spare_rename/$(notdir $(TARGETS_DEF)) SETTINGS_FILE=flow/$(PART)/setup.tcl,\
+	  scan flops on a chain)
 
 .PHONY: ci-function ci-model ci-early ci-targets ci-targets-fault
 
