@@ -634,16 +634,19 @@ foreach inst $spares {
 set in_halo 0
 set above_row 0
 set highest -Inf
+set misplaced {}
 dict for {island box} $island_boxes {
   lassign $box x0 y0 x1 y1
   set highest [expr {max($highest, $y1)}]
   if {$y1 > $row_bottom} {
     incr above_row
+    lappend misplaced [format "i%s at (%.2f, %.2f)" $island [microns $x0] [microns $y0]]
   }
   foreach halo $halos {
     lassign $halo hx0 hy0 hx1 hy1
     if {$x0 < $hx1 && $hx0 < $x1 && $y0 < $hy1 && $hy0 < $y1} {
       incr in_halo
+      lappend misplaced [format "i%s at (%.2f, %.2f) in a halo" $island [microns $x0] [microns $y0]]
       break
     }
   }
@@ -654,6 +657,9 @@ if {[dict size $island_boxes] == 0} {
 }
 target "spare islands clear of the SRAMs" [format "outside halos, below %.2f um" [microns $row_bottom]] $measured \
   [expr {[dict size $island_boxes] > 0 && [llength $srams] > 0 && $in_halo == 0 && $above_row == 0}]
+foreach island [lrange $misplaced 0 3] {
+  puts "targets:   $island"
+}
 
 # tie every spare input to a spare TIELO that drives nothing else, and leave every output open
 proc spare_tie_net {net} {
