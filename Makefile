@@ -392,40 +392,59 @@ ci-early: place-partition synth-top
 	@echo "ci: early sign-off of $(TOP)"
 	@signoff run signoff/$(TOP).toml --early $(TOP_NETLIST) -j $(CI_CORES) --out $(CI_DIR)/early/$(TOP)
 
-# floorplan and scan targets of the placed partition
+# floorplan, scan and spare cell targets of the placed partition
+# Point TARGETS_DEF at a copy of a placed DEF to check it without the layout stages.
+TARGETS_DEF ?= $(PART_DIR)/3_place.def
 TARGET_CHECK = NETLIST=$(PART_NETLIST) TARGETS_FILE=flow/$(PART)/targets.tcl ADDITIONAL_LEFS='$(SRAM_LEF)' \
   $(VIEWER) scripts/check_targets.tcl
 
-ci-targets: place-partition
+$(PART_DIR)/3_place.def: $(PART_DIR)/3_place.odb ;
+
+ci-targets: $(TARGETS_DEF)
 	@mkdir -p $(CI_DIR)
-	@DEF_FILE=$(PART_DIR)/3_place.def SETTINGS_FILE=flow/$(PART)/setup.tcl $(TARGET_CHECK) > $(CI_DIR)/targets.log 2>&1; \
+	@DEF_FILE=$(TARGETS_DEF) SETTINGS_FILE=flow/$(PART)/setup.tcl $(TARGET_CHECK) > $(CI_DIR)/targets.log 2>&1; \
 	  status=$$?; grep -i "^targets:\|error" $(CI_DIR)/targets.log; exit $$status
 
 # Feed the check broken copies, each made by one edit, and pass only if the expected target fails on each.
 FAULT_DIR = $(CI_DIR)/faults
-SRAM_FLIP = '0,/(fakeram_256x128 \+ [A-Z]+ \( [0-9]+ [0-9]+ \)) FN ;/s//\1 N ;/'
-LAYER_RAISE = 's/^set signal_layers (M[0-9])-M5$$/set signal_layers \1-M6/'
-SCAN_CUT = '0,/\( [^ ]+ SI \) /s///'
+SRAM_FLIP = sed -E '0,/(fakeram_256x128 \+ [A-Z]+ \( [0-9]+ [0-9]+ \)) FN ;/s//\1 N ;/'
+LAYER_RAISE = sed -E 's/^set signal_layers (M[0-9])-M5$$/set signal_layers \1-M6/'
+SCAN_CUT = sed -E '0,/\( [^ ]+ SI \) /s///'
+# Drop the components and tie nets of island 7 whole, and its pins from any other net.
+ISLAND_DROP = awk '/^ *- spare_i07_/ { skip = 1 } skip { if (/;$$/) skip = 0; next } \
+  { gsub(/ \( spare_i07_[a-z0-9_]+ [A-Z0-9]+ \)/, ""); print }'
+# Move the input of island 0's buffer from its tie net onto the net of scan_in[0].
+SPARE_ON_SCAN = awk '{ gsub(/ \( spare_i00_buf_0 A \)/, "") } \
+  /^ *- scan_in\[0\] \( PIN/ { sub(/\( PIN scan_in\[0\] \)/, "& ( spare_i00_buf_0 A )") } { print }'
+SPARE_RENAME = sed -E 's/spare_(i00_flop_0)/keep_\1/g'
 
 define target_fault
 	@echo "ci: target check on a copy with $(1)"
 	@mkdir -p $(FAULT_DIR)/$(2)
-	@sed -E $(3) $(4) > $(FAULT_DIR)/$(2)/$(notdir $(4))
+	@$(3) $(4) > $(FAULT_DIR)/$(2)/$(notdir $(4))
 	@! cmp -s $(4) $(FAULT_DIR)/$(2)/$(notdir $(4)) || { echo "ci: the edit for $(1) changed nothing"; exit 1; }
 	@if $(5) $(TARGET_CHECK) > $(FAULT_DIR)/$(2)/check.log 2>&1; then echo "ci: the target check passed $(1)"; exit 1; fi
 	@grep "^targets: .*FAIL$$" $(FAULT_DIR)/$(2)/check.log || true
-	@grep -q "^targets: $(6).*FAIL$$" $(FAULT_DIR)/$(2)/check.log \
-	  || { echo "ci: no failure of '$(6)' with $(1)"; tail -5 $(FAULT_DIR)/$(2)/check.log; exit 1; }
-	@echo "ci: '$(6)' caught $(1)"
+	@grep -q "^targets: $(strip $(6)).*FAIL$$" $(FAULT_DIR)/$(2)/check.log \
+	  || { echo "ci: no failure of '$(strip $(6))' with $(1)"; tail -5 $(FAULT_DIR)/$(2)/check.log; exit 1; }
+	@echo "ci: '$(strip $(6))' caught $(1)"
 endef
 
-ci-targets-fault: place-partition
-	$(call target_fault,one SRAM flipped,sram_flip,$(SRAM_FLIP),$(PART_DIR)/3_place.def,\
-	  DEF_FILE=$(FAULT_DIR)/sram_flip/3_place.def SETTINGS_FILE=flow/$(PART)/setup.tcl,SRAM pins face)
+ci-targets-fault: $(TARGETS_DEF)
+	$(call target_fault,one SRAM flipped,sram_flip,$(SRAM_FLIP),$(TARGETS_DEF),\
+	  DEF_FILE=$(FAULT_DIR)/sram_flip/$(notdir $(TARGETS_DEF)) SETTINGS_FILE=flow/$(PART)/setup.tcl,SRAM pins face)
 	$(call target_fault,a signal layer above M5,layer_raise,$(LAYER_RAISE),flow/$(PART)/setup.tcl,\
-	  DEF_FILE=$(PART_DIR)/3_place.def SETTINGS_FILE=$(FAULT_DIR)/layer_raise/setup.tcl,routing layers in the settings)
-	$(call target_fault,one scan input cut,scan_cut,$(SCAN_CUT),$(PART_DIR)/3_place.def,\
-	  DEF_FILE=$(FAULT_DIR)/scan_cut/3_place.def SETTINGS_FILE=flow/$(PART)/setup.tcl,scan chains)
+	  DEF_FILE=$(TARGETS_DEF) SETTINGS_FILE=$(FAULT_DIR)/layer_raise/setup.tcl,routing layers in the settings)
+	$(call target_fault,one scan input cut,scan_cut,$(SCAN_CUT),$(TARGETS_DEF),\
+	  DEF_FILE=$(FAULT_DIR)/scan_cut/$(notdir $(TARGETS_DEF)) SETTINGS_FILE=flow/$(PART)/setup.tcl,scan chains)
+	$(call target_fault,one spare island removed,island_drop,$(ISLAND_DROP),$(TARGETS_DEF),\
+	  DEF_FILE=$(FAULT_DIR)/island_drop/$(notdir $(TARGETS_DEF)) SETTINGS_FILE=flow/$(PART)/setup.tcl,spare islands)
+	$(call target_fault,a spare input on a scan net,spare_on_scan,$(SPARE_ON_SCAN),$(TARGETS_DEF),\
+	  DEF_FILE=$(FAULT_DIR)/spare_on_scan/$(notdir $(TARGETS_DEF)) SETTINGS_FILE=flow/$(PART)/setup.tcl,\
+	  spares off the scan chains)
+	$(call target_fault,a spare flop renamed out of the spares,spare_rename,$(SPARE_RENAME),$(TARGETS_DEF),\
+	  DEF_FILE=$(FAULT_DIR)/spare_rename/$(notdir $(TARGETS_DEF)) SETTINGS_FILE=flow/$(PART)/setup.tcl,\
+	  scan flops on a chain)
 
 .PHONY: ci-function ci-model ci-early ci-targets ci-targets-fault
 
@@ -703,6 +722,34 @@ power-groups:
 	@python3 scripts/report_power_groups.py $(TOP) --signoff $(BUILD)/signoff
 
 .PHONY: cell-causes cell-causes-partition cell-causes-top scan-hold power-groups
+
+# spare cells of each level by island and type, and their distance from each unit's registers; a report, not a check
+# Point SPARES_PART_DEF or SPARES_TOP_DEF at a placed DEF to report a level before it is routed.
+SPARES_DIR = $(BUILD)/spares
+SPARE_PREFIX = spare_
+SPARES_PART_DEF ?= $(PART_FINAL).def
+SPARES_TOP_DEF ?= $(TOP_FINAL).def
+SPARE_REPORT = SPARE_PREFIX=$(SPARE_PREFIX) $(VIEWER) scripts/report_spares.tcl
+
+define spare_report
+	@DEF_FILE=$(2) LEVEL=$(1) REPORT_FILE=$(SPARES_DIR)/$(1).txt ADDITIONAL_LEFS='$(3)' $(SPARE_REPORT) \
+	  > $(SPARES_DIR)/$(1).log 2>&1 || { grep "^spares:\|rror" $(SPARES_DIR)/$(1).log; exit 1; }
+	@cat $(SPARES_DIR)/$(1).txt
+	@grep "^spares: $(1) " $(SPARES_DIR)/$(1).log
+endef
+
+spares-partition:
+	@mkdir -p $(SPARES_DIR)
+	$(call spare_report,$(PART),$(SPARES_PART_DEF),$(SRAM_LEF))
+
+spares-top:
+	@mkdir -p $(SPARES_DIR)
+	$(call spare_report,$(TOP),$(SPARES_TOP_DEF),$(SRAM_LEF) $(REGFILE_LEF) $(PART_LEF))
+
+spares:
+	@$(MAKE) --no-print-directory -k spares-partition spares-top
+
+.PHONY: spares spares-partition spares-top
 
 # the top's bumps as sign-off's power sources, written by the power grid stage
 # signoff/$(TOP).sources.toml is committed; 'make power-sources' writes it again, and 'make signoff' stops if it
