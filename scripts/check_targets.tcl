@@ -557,6 +557,12 @@ foreach fault [lrange [concat $off_mix $misnamed] 0 3] {
 }
 
 # measure each control register's Manhattan distance, centre to centre, to the nearest spare of each type
+# Registers in the bank channels, above the SRAM row's lower edge, are counted apart: no island may stand there.
+set row_bottom Inf
+foreach entry $srams {
+  set row_bottom [expr {min($row_bottom, [[[lindex $entry 0] getBBox] yMin] - $halo_y * $dbu)}]
+}
+set channel_registers 0
 set reach_types [lsearch -all -inline -not [dict keys $target_island_cells] tielo]
 set control_registers 0
 set beyond 0
@@ -572,8 +578,12 @@ foreach inst [$block getInsts] {
   if {[string match ${spare_prefix}* $name] || [lindex [split $name .] 0] ni $spare_control_units} {
     continue
   }
-  incr control_registers
   lassign [centre $inst] x y
+  if {$y > $row_bottom} {
+    incr channel_registers
+    continue
+  }
+  incr control_registers
   set worst 0.0
   set worst_type ""
   foreach type $reach_types {
@@ -599,11 +609,12 @@ foreach inst [$block getInsts] {
     set farthest_name "$name to $worst_type"
   }
 }
-set measured [format "%d of %d beyond, worst %.1f um" $beyond $control_registers $farthest]
+set measured [format "%d of %d beyond, worst %.1f um, %d in the channels" $beyond $control_registers $farthest \
+  $channel_registers]
 if {[llength $spares] == 0} {
   set measured "no spares, $control_registers registers"
 }
-target "spares near control registers" [format "every type within %.1f um" $spare_distance_max] $measured \
+target "spares near control registers" [format "every type within %.1f um below the SRAMs" $spare_distance_max] $measured \
   [expr {[llength $spares] > 0 && $control_registers > 0 && $beyond == 0}]
 if {$beyond > 0} {
   puts "targets:   beyond: [join [lmap {unit count} $beyond_units {list $unit $count}] {, }]"
@@ -611,10 +622,6 @@ if {$beyond > 0} {
 }
 
 # keep every island out of the SRAM halos and below the SRAM row, since the bank channels open upwards from there
-set row_bottom Inf
-foreach entry $srams {
-  set row_bottom [expr {min($row_bottom, [[[lindex $entry 0] getBBox] yMin] - $halo_y * $dbu)}]
-}
 set island_boxes [dict create]
 foreach inst $spares {
   set parts [spare_type $inst]

@@ -38,7 +38,8 @@ proc spare_macro_boxes {} {
 }
 
 # Whether an island's box keeps clear of every macro's halo and of every channel between macros
-# A point counts as in a channel when macros face each other across it, within the channel width, on either axis.
+# A point counts as in a channel when macros face each other across it, within the channel width, on either axis,
+# its mouth included to the keep-out distance.
 proc spare_site_free {x0 y0 x1 y1 boxes keepout channel} {
   foreach box $boxes {
     lassign $box bx0 by0 bx1 by1
@@ -52,7 +53,7 @@ proc spare_site_free {x0 y0 x1 y1 boxes keepout channel} {
   set north 0
   foreach box $boxes {
     lassign $box bx0 by0 bx1 by1
-    if {$by0 < $y1 && $by1 > $y0} {
+    if {$by0 < $y1 + $keepout && $by1 > $y0 - $keepout} {
       if {$bx1 <= $x0 && $x0 - $bx1 < $channel} {
         set west 1
       }
@@ -60,7 +61,7 @@ proc spare_site_free {x0 y0 x1 y1 boxes keepout channel} {
         set east 1
       }
     }
-    if {$bx0 < $x1 && $bx1 > $x0} {
+    if {$bx0 < $x1 + $keepout && $bx1 > $x0 - $keepout} {
       if {$by1 <= $y0 && $y0 - $by1 < $channel} {
         set south 1
       }
