@@ -346,17 +346,17 @@ $(TOP_DIR)/$(TOP)_clock.png: $(TOP_DIR)/6_final.odb flow/$(TOP)/picture.tcl
 
 picture-routed-top: $(TOP_DIR)/$(TOP)_routed.png $(TOP_DIR)/$(TOP)_clock.png
 
-# the README's picture: the routed top with the partitions' own layout, the SRAMs and the H-tree
+# the README's picture: the routed top with the partitions' own layout, the SRAMs, the H-tree and the spare cells
 PICTURE_DIR = $(BUILD)/pic
 
-doc/layout.png: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.gds $(PART_DIR)/6_final.gds flow/common/routed_picture.tcl \
-  flow/common/routed_picture.py
+doc/layout.png: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.gds $(PART_DIR)/6_final.odb $(PART_DIR)/6_final.gds \
+  flow/common/routed_picture.tcl flow/common/routed_picture.py
 	@mkdir -p $(PICTURE_DIR)
-	DEF_FILE=$(TOP_DIR)/6_final.def SHAPES_FILE=$(PICTURE_DIR)/clock_tree.txt PARTITION=$(PART) \
-	  ADDITIONAL_LEFS='$(SRAM_LEF) $(REGFILE_LEF) $(PART_LEF)' $(VIEWER) flow/common/routed_picture.tcl \
-	  > $(PICTURE_DIR)/clock_tree.log
+	DEF_FILE=$(TOP_DIR)/6_final.def PARTITION_DEF_FILE=$(PART_DIR)/6_final.def SHAPES_FILE=$(PICTURE_DIR)/shapes.txt \
+	  PARTITION=$(PART) ADDITIONAL_LEFS='$(SRAM_LEF) $(REGFILE_LEF) $(PART_LEF)' $(VIEWER) flow/common/routed_picture.tcl \
+	  > $(PICTURE_DIR)/shapes.log
 	python3 flow/common/routed_picture.py --top-gds $(TOP_DIR)/6_final.gds --partition-gds $(PART_DIR)/6_final.gds \
-	  --shapes $(PICTURE_DIR)/clock_tree.txt $@
+	  --shapes $(PICTURE_DIR)/shapes.txt $@
 
 readme-picture: doc/layout.png
 
