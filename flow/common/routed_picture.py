@@ -12,11 +12,20 @@ DIE_AREA = (235, 0)
 SIGNAL_LAYERS = [(40, 0), (50, 0), (60, 0), (70, 0)]
 FILLER_PREFIXES = ("FILLER", "TAPCELL", "DECAP")
 
+# odb's orientations as KLayout's rotations and mirrors
+ORIENTATIONS = {
+    "R0": db.DTrans.R0, "R90": db.DTrans.R90, "R180": db.DTrans.R180, "R270": db.DTrans.R270,
+    "MX": db.DTrans.M0, "MY": db.DTrans.M90, "MXR90": db.DTrans.M45, "MYR90": db.DTrans.M135,
+}
+
 # sizes in um
 SIGNAL_WIDTH_LIMIT = 0.05
 CELL_GAP = 0.4
 TREE_WIDTH = 1.6
 MARGIN = 2.0
+
+# sizes in pixels
+SPARE_MIN_SIZE = 5
 
 # fill, frame and frame width of each drawn layer, bottom first
 BACKGROUND = "#0b0e13"
@@ -29,13 +38,15 @@ STYLES = {
     "tree": ("#ffc21a", "#ffc21a", 0),
     "pin": ("#ffc21a", "#ffc21a", 0),
     "buffer": ("#ffffff", "#ffffff", 0),
+    "spare": ("#ff3ea5", "#ff3ea5", 0),
 }
 
 started = time.time()
 parser = argparse.ArgumentParser()
 parser.add_argument("--top-gds", required=True)
 parser.add_argument("--partition-gds", required=True)
-parser.add_argument("--shapes", required=True, help="clock tree and macro sizes from routed_picture.tcl")
+parser.add_argument("--shapes", required=True,
+                    help="clock tree, macro sizes and spare-cell islands from routed_picture.tcl")
 parser.add_argument("--width", type=int, default=1200, help="picture width in pixels")
 parser.add_argument("image")
 args = parser.parse_args()
@@ -43,6 +54,8 @@ args = parser.parse_args()
 # read the clock tree, the partition and the macro sizes
 macros = {}
 tree = {"tree": [], "pin": [], "buffer": []}
+islands = {"top": [], "partition": []}
+instances = []
 with open(args.shapes) as shapes:
     for line in shapes:
         kind, name, *values = line.split()
@@ -56,7 +69,26 @@ with open(args.shapes) as shapes:
             tree["pin"].append(db.DBox(*map(float, values)))
         elif kind == "cell":
             tree["buffer"].append(db.DBox(*map(float, values)))
+        elif kind == "spare":
+            islands[name].append(db.DBox(*map(float, values[1:])))
+        elif kind == "instance":
+            instances.append((name, values[0], db.DBox(*map(float, values[1:]))))
 print(f"picture: clock tree of {len(tree['tree'])} wires, {len(tree['buffer'])} buffers and {len(tree['pin'])} pins")
+
+# place the partition's spare-cell islands in each of its instances, as the top's DEF places the partition
+if not islands["partition"]:
+    raise SystemExit(f"picture: no spare-cell islands of {partition} in {args.shapes}")
+spares = list(islands["top"])
+for name, orientation, placed in instances:
+    if orientation not in ORIENTATIONS:
+        raise SystemExit(f"picture: {name} has orientation {orientation}, which is not drawn")
+    turned = ORIENTATIONS[orientation]
+    move = db.DTrans(placed.p1 - (turned * macros[partition]).p1) * turned
+    if (move * macros[partition]).p2.distance(placed.p2) > 1e-3:
+        raise SystemExit(f"picture: {name} at {placed} does not match {partition} placed {orientation}")
+    spares += [move * box for box in islands["partition"]]
+print(f"picture: {len(islands['top'])} spare-cell islands in the top, {len(islands['partition'])} in {partition} "
+      f"and its {len(instances)} instances")
 
 # read the top, and the partition's own GDS only where the top's has none of its layout
 layout = db.Layout()
@@ -106,12 +138,20 @@ for layer in SIGNAL_LAYERS:
     canvas.shapes(layers["routing"]).insert(wires.with_bbox_min(0, round(SIGNAL_WIDTH_LIMIT / layout.dbu), False))
 die = top.dbbox_per_layer(layout.find_layer(*DIE_AREA))
 canvas.shapes(layers["die"]).insert(die)
+pixel = (die.width() + 2 * MARGIN) / args.width
 
 # draw the clock tree wider than it is, so that it shows at this scale
 for name, boxes in tree.items():
     grow = TREE_WIDTH / 2 if name == "tree" else TREE_WIDTH
     for box in boxes:
         canvas.shapes(layers[name]).insert(box.enlarged(grow, grow))
+
+# draw every spare-cell island as a filled box of at least SPARE_MIN_SIZE pixels each way
+# An island is two rows by 2.7 um, under two pixels tall at this scale.
+least = SPARE_MIN_SIZE * pixel
+for box in spares:
+    canvas.shapes(layers["spare"]).insert(box.enlarged(max(least - box.width(), 0) / 2,
+                                                       max(least - box.height(), 0) / 2))
 print(f"picture: shapes ready, {time.time() - started:.1f} s")
 
 # set up the view
