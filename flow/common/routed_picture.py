@@ -26,6 +26,8 @@ MARGIN = 2.0
 
 # sizes in pixels
 SPARE_MIN_SIZE = 5
+LEGEND_TEXT = 13
+LEGEND_GAP = 24
 
 # fill, frame and frame width of each drawn layer, bottom first
 BACKGROUND = "#0b0e13"
@@ -39,7 +41,15 @@ STYLES = {
     "pin": ("#ffc21a", "#ffc21a", 0),
     "buffer": ("#ffffff", "#ffffff", 0),
     "spare": ("#ff3ea5", "#ff3ea5", 0),
+    "legend": ("#c8d0d9", "#c8d0d9", 0),
 }
+LEGEND = [
+    ("sram", "SRAM"),
+    ("logic", "logic cells"),
+    ("tree", "H-tree"),
+    ("buffer", "clock buffers"),
+    ("spare", f"spare cell islands (drawn at least {SPARE_MIN_SIZE} px)"),
+]
 
 started = time.time()
 parser = argparse.ArgumentParser()
@@ -152,6 +162,18 @@ least = SPARE_MIN_SIZE * pixel
 for box in spares:
     canvas.shapes(layers["spare"]).insert(box.enlarged(max(least - box.width(), 0) / 2,
                                                        max(least - box.height(), 0) / 2))
+
+# write the legend below the die
+font = db.TextGenerator.default_generator()
+size = LEGEND_TEXT * pixel
+x = die.left
+y = die.bottom - MARGIN - 2 * size
+for name, label in LEGEND:
+    canvas.shapes(layers[name]).insert(db.DBox(x, y, x + size, y + size))
+    words = font.text(label, picture.dbu, size / font.dheight()).moved(round((x + 1.5 * size) / picture.dbu),
+                                                                        round(y / picture.dbu))
+    canvas.shapes(layers["legend"]).insert(words)
+    x = words.bbox().right * picture.dbu + LEGEND_GAP * pixel
 print(f"picture: shapes ready, {time.time() - started:.1f} s")
 
 # set up the view
@@ -171,7 +193,7 @@ for number, (name, (fill, frame, width)) in enumerate(STYLES.items()):
     view.insert_layer(view.end_layers(), node)
 
 # write the picture
-target = die.enlarged(MARGIN, MARGIN)
+target = die.enlarged(MARGIN, MARGIN) + db.DBox(die.left, y - size, die.right, y)
 height = round(args.width * target.height() / target.width())
 view.save_image_with_options(args.image, args.width, height, 0, 2, 0, target, False)
 print(f"picture: {args.image}, {args.width} x {height} px, {time.time() - started:.1f} s")
