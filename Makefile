@@ -62,7 +62,8 @@ define stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "changed: $@"; fi
 endef
 
-FLOW_COMMON = $(sort $(wildcard flow/common/*.tcl))
+# The picture scripts draw layouts and build none, so they stay out of the stages' inputs.
+FLOW_COMMON = $(sort $(filter-out flow/common/picture.tcl flow/common/routed_picture.tcl,$(wildcard flow/common/*.tcl)))
 
 # partition synthesis
 # Synthesis leaves scan_en free, so that the scan flops' select paths are sized with the functional logic. Synthesized
