@@ -46,13 +46,13 @@ detailed_placement
 source flow/common/spares.tcl
 protect_spares $spare_prefix 1
 
-# Delay a tree by a chain of buffers in front of its root's input pin, until the mean arrival at its registers has
-# grown by given gaps at the slow and the fast corner, counted together
-# Each buffer of the chain drives only the next, so the steps stay small and the root keeps driving its own net.
-# A tree balanced at SS alone came 60 ps early at FF, where its outputs then took hold cells (run record p21).
-# A buffer that leaves the sum further from its gap than before is taken out again: the east strip's gated tree,
-# 12 ps behind in sum, took a buffer of 59 ps and came 38 ps late at SS (release 1.2).
-proc delay_tree {pin_name pins gap_ss gap_ff} {
+# Balance a tree by a chain of buffers in front of its root's input pin, so that the mean arrival at its registers
+# moves by given gaps at the slow and the fast corner
+# A buffer is added, or a chain buffer taken out, only while that lowers the error at SS plus half the error at FF.
+# Skew binds at SS, where the flat skew of release 1.2 came within 1 ps of its limit, while FF kept two thirds of
+# its own; a tree balanced at SS alone came 60 ps early at FF and took hold cells (run record p21), so FF still
+# counts. Each buffer drives only the next, so the steps stay small and the root keeps driving its own net.
+proc balance_tree {pin_name pins gap_ss gap_ff} {
   set block [ord::get_db_block]
   set start_ss [lindex [arrival_figures func_ss $pins] 0]
   set start_ff [lindex [arrival_figures func_ff $pins] 0]
@@ -61,39 +61,51 @@ proc delay_tree {pin_name pins gap_ss gap_ff} {
   set dbu [$block getDbUnitsPerMicron]
   set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   set name [string map {/ _} $pin_name]_delay
-  set gap [expr {$gap_ss + $gap_ff}]
-  set added 0.0
-  set added_ss 0.0
-  set added_ff 0.0
-  set count 0
-  while {$gap - $added > 0} {
-    set before [lmap inst [$block getInsts] {expr {[string match ${name}* [$inst getName]] ? [$inst getName] : [continue]}}]
-    insert_buffer -buffer_cell $::delay_buffer -load_pins [get_pins $pin_name] -location $location \
-      -buffer_name $name -net_name $name
+  set moved_ss 0.0
+  set moved_ff 0.0
+  set added 0
+  set removed 0
+  while {1} {
+    set cost [expr {abs($gap_ss - $moved_ss) + 0.5 * abs($gap_ff - $moved_ff)}]
+    set step [expr {($gap_ss - $moved_ss) + 0.5 * ($gap_ff - $moved_ff) > 0 ? "add" : "remove"}]
+    if {$step eq "add"} {
+      insert_delay_buffer $pin_name $name $location
+    } else {
+      set driver [[[[get_pin_iterm $pin_name] getNet] getFirstOutput] getInst]
+      if {![string match ${name}* [$driver getName]]} {
+        break
+      }
+      remove_delay_buffer $driver
+    }
     estimate_parasitics -placement
     set new_ss [expr {[lindex [arrival_figures func_ss $pins] 0] - $start_ss}]
     set new_ff [expr {[lindex [arrival_figures func_ff $pins] 0] - $start_ff}]
-    set new_added [expr {$new_ss + $new_ff}]
-    if {$new_added <= $added} {
-      error "clock: a delay buffer in front of $pin_name added no delay"
-    }
-    if {abs($gap - $new_added) >= abs($gap - $added)} {
-      foreach inst [$block getInsts] {
-        if {[string match ${name}* [$inst getName]] && [$inst getName] ni $before} {
-          remove_delay_buffer $inst
-        }
+    if {abs($gap_ss - $new_ss) + 0.5 * abs($gap_ff - $new_ff) >= $cost} {
+      if {$step eq "add"} {
+        remove_delay_buffer [[[[get_pin_iterm $pin_name] getNet] getFirstOutput] getInst]
+      } else {
+        insert_delay_buffer $pin_name $name $location
       }
       estimate_parasitics -placement
       break
     }
-    incr count
-    set added $new_added
-    set added_ss $new_ss
-    set added_ff $new_ff
+    set moved_ss $new_ss
+    set moved_ff $new_ff
+    incr [expr {$step eq "add" ? "added" : "removed"}]
   }
-  puts [format "clock: %d delay buffers in front of %s add %.1f ps at ss and %.1f ps at ff for gaps of %.1f and %.1f ps" \
-    $count $pin_name $added_ss $added_ff $gap_ss $gap_ff]
-  return [list $added_ss $added_ff]
+  puts [format "clock: %d delay buffers added and %d taken out in front of %s, %.1f ps at ss and %.1f ps at ff for gaps of %.1f and %.1f ps" \
+    $added $removed $pin_name $moved_ss $moved_ff $gap_ss $gap_ff]
+  return [list $moved_ss $moved_ff]
+}
+
+proc get_pin_iterm {pin_name} {
+  set inst [[ord::get_db_block] findInst [file dirname $pin_name]]
+  return [$inst findITerm [file tail $pin_name]]
+}
+
+proc insert_delay_buffer {pin_name name location} {
+  insert_buffer -buffer_cell $::delay_buffer -load_pins [get_pins $pin_name] -location $location \
+    -buffer_name $name -net_name $name
 }
 
 # Take a buffer out of its net again, its loads back on its input's net
@@ -110,43 +122,54 @@ proc remove_delay_buffer {inst} {
   odb::dbNet_destroy $output
 }
 
+# Gaps of each strip's tree to the partitions' mean register arrival, at SS and FF
+proc strip_gaps {partition_clock_pins tap_nets} {
+  measure_htree $partition_clock_pins
+  set gaps [dict create]
+  foreach corner {ss ff} {
+    lassign [dict get $::partition_insertion $corner] insertion
+    set taps [dict values [dict get $::htree_arrivals $corner]]
+    set partition_mean [expr {([tcl::mathop::+ {*}[lmap arrival $taps {lindex $arrival 0}]] \
+      + [tcl::mathop::+ {*}[lmap arrival $taps {lindex $arrival 1}]]) / 2 / [llength $taps] + $insertion}]
+    foreach net [lmap net [dict values $tap_nets] {$net getName}] {
+      dict lappend gaps $net [expr {$partition_mean - [lindex [arrival_figures func_$corner [tree_register_pins $net]] 0]}]
+    }
+    puts [format "clock: partitions' registers at %.1f ps at %s on the placement estimates" $partition_mean $corner]
+  }
+  puts "clock: the gaps [join [lmap {net gap} $gaps {format "%s %.1f and %.1f ps" $net {*}$gap}] {, }]"
+  return $gaps
+}
+
 # judge the gaps on the placement estimates, by which the chains are measured too
 # Gaps read on global routes and chains measured on the estimates left the east strip 47 ps late at SS in
 # release 1.2: its tree read 40 ps faster on global routes than once routed, where the estimates came within 11 ps.
 set delay_buffer BUFx4_ASAP7_75t_R
 estimate_parasitics -placement
-measure_htree $partition_clock_pins
-set gaps [dict create]
-foreach corner {ss ff} {
-  lassign [dict get $partition_insertion $corner] insertion
-  set taps [dict values [dict get $htree_arrivals $corner]]
-  set partition_mean [expr {([tcl::mathop::+ {*}[lmap arrival $taps {lindex $arrival 0}]] \
-    + [tcl::mathop::+ {*}[lmap arrival $taps {lindex $arrival 1}]]) / 2 / [llength $taps] + $insertion}]
-  foreach net [lmap net [dict values $tap_nets] {$net getName}] {
-    dict lappend gaps $net [expr {$partition_mean - [lindex [arrival_figures func_$corner [tree_register_pins $net]] 0]}]
-  }
-  puts [format "clock: partitions' registers at %.1f ps at %s on the placement estimates" $partition_mean $corner]
-}
-set west_pins [strip_register_pins core_clk west $root_x]
-set axi_pins [strip_register_pins axi_clk all $root_x]
-set west_means [lmap corner {ss ff} {lindex [arrival_figures func_$corner $west_pins] 0}]
-set axi_means [lmap corner {ss ff} {lindex [arrival_figures func_$corner $axi_pins] 0}]
-puts "clock: the gaps [join [lmap {net gap} $gaps {format "%s %.1f and %.1f ps" $net {*}$gap}] {, }]"
+set gaps [strip_gaps $partition_clock_pins $tap_nets]
 
-# balance each strip to the partitions' mean register arrival, and the AXI tree to the west strip
-# The chains hang on the feed, which is lifted out of dont_touch for them alone.
-estimate_parasitics -placement
+# balance each strip to the partitions' mean register arrival, then once more
+# The chains hang on the feed, which is lifted out of dont_touch for them alone. A chain's first buffer loads the
+# feed less than the strip's root did, so the H-tree and the partitions come earlier once the chains are in, by
+# 12 ps at SS in the first trial, and the second pass takes that back.
 unset_dont_touch [get_nets htree_feed]
-set added [dict create]
 dict for {net gap} $gaps {
-  dict set added $net [delay_tree [dict get $tap_cells $net]/A [tree_register_pins $net] {*}$gap]
+  balance_tree [dict get $tap_cells $net]/A [tree_register_pins $net] {*}$gap
+}
+detailed_placement
+estimate_parasitics -placement
+dict for {net gap} [strip_gaps $partition_clock_pins $tap_nets] {
+  balance_tree [dict get $tap_cells $net]/A [tree_register_pins $net] {*}$gap
 }
 set_dont_touch [get_nets htree_feed]
-set axi_gaps [lmap west $west_means axi $axi_means west_added [dict get $added clock_tap_west] {
-  expr {$west + $west_added - $axi}
+
+# balance the AXI tree to the west strip
+set west_pins [strip_register_pins core_clk west $root_x]
+set axi_pins [strip_register_pins axi_clk all $root_x]
+set axi_gaps [lmap corner {ss ff} {
+  expr {[lindex [arrival_figures func_$corner $west_pins] 0] - [lindex [arrival_figures func_$corner $axi_pins] 0]}
 }]
 set axi_root [lindex [lmap iterm [[[$block findBTerm axi_clk] getNet] getITerms] {$iterm getInst}] 0]
-delay_tree [$axi_root getName]/A $axi_pins {*}$axi_gaps
+balance_tree [$axi_root getName]/A $axi_pins {*}$axi_gaps
 detailed_placement
 
 # hang the SRAMs' gates on the west strip's tree, so that the SRAMs are clocked ahead of the registers
