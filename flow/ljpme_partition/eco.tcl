@@ -21,9 +21,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 eco_extract $rules $::env(RESULTS_DIR)/6_eco_routed.spef
 
-# fix hold to the repair margin, and slew, capacitance and fanout, then fill the rows
-# Decap cells stay out, because after routing they can break spacing to the wires.
-set hold_margin 10
+# fix hold to a margin of 11 ps, and slew, capacitance and fanout, then fill the rows
+# Sign-off read hold 0.5 ps below the flow's figure on a trial partition (10.6 against 11.1 ps at FF), so the ECO
+# pads 1 ps over the route stage's margin to leave sign-off at 10 ps or more. Decap cells stay out, because after
+# routing they can break spacing to the wires.
+set hold_margin 11
 eco_repair 6_eco $hold_margin $rules $clock_layers
 filler_placement FILLER*
 global_connect
