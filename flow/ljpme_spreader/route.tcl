@@ -68,12 +68,17 @@ measure_htree $partition_clock_pins
 report_clock_figures 5_1_global_first $root_x
 
 # repair on the global routes, rerouting only the nets that the repair touches
+# Setup is repaired by sizing alone. With buffering free, the repair sized the paths from -15 to +41 ps and then
+# added 1,700 buffers on slew and wire length while giving 26 ps of that back (run t14a); sizing alone left
+# +43 ps, and the ECO stage mends any slew or load that detailed routing leaves. Hold is padded only where it
+# misses the 5 ps margin: padding the ends that met it too, for coupling, took 280 more hold cells (run t14c),
+# and the ECO stage holds every scene to the margin on the extracted wires.
 global_route -start_incremental
-repair_timing -setup
+repair_timing -setup -skip_buffering
 set hold_margin 5
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 set_dont_use $delay_cells
 detailed_placement
 check_placement -verbose
