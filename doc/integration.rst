@@ -259,6 +259,34 @@ estimate, and so is every power figure, since the SRAMs are counted at the
 specification's per-macro power.
 
 
+Spare cells and ECOs
+====================
+
+Both levels carry islands of spare cells in their base layers, so that a late
+functional fix can be made in the metal layers alone. Each partition has 38
+islands below its SRAM row, and the top has 26 in its west and east strips. Every
+island holds a flop, two NAND2, two NOR2, two inverters, an AO21, an OA21, an
+XOR2, an AO22 (with an inverter, the 2:1 multiplexer that the kit lacks), a
+buffer, a tie-high cell and two tie-low cells. The specification (section Spare
+cells) derives the mix and the count, and ``make spares`` lists the islands and
+the distance from each unit's registers to the nearest spare of each type.
+
+Every spare instance is named ``spare_i<island>_<type>_<index>``, is locked in
+place and is marked dont_touch, so that no repair of either level touches it. Its
+inputs are tied low through its island's own tie-low cells and its outputs are
+open. To use a spare, disconnect the inputs that the fix needs from the tie net,
+connect them and the output to the new nets, and route the changed nets. The
+spare flops are clocked by ``core_clk`` through a leaf of the clock tree, so a
+spare flop needs no clock wire. Sign-off's clock and constraint checks pass with
+the spare flops on the tree, and they passed too on a copy of the partition with
+the spare flops' clocks tied low (run record s16).
+
+Each level's flow ends its layout with an ECO stage (``make eco-partition``,
+``make eco-top``) that fixes hold below the repair margin, slew, capacitance and
+fanout on the routed database with every other cell locked, and reroutes only the
+nets that changed. Its summary (``reports/6_eco.summary.rpt``) lists the cells
+that it added and resized and the nets that it rerouted.
+
 Unclocked registers in the west partitions
 ==========================================
 

@@ -693,6 +693,113 @@ over the horizontal channel, so that the H-tree keeps its own tracks and equal
 lengths.
 
 
+Spare cells
+===========
+
+Both levels carry spare cells in their base layers, so that a late functional fix
+can be made in the metal layers alone. The spares stand in islands of 15 cells,
+two rows tall and 2.7 um wide, and every spare instance is named with the prefix
+``spare_``, the island and the cell type (``spare_i07_nand2_1``, say).
+
+============ ====================== ========== ===========================================
+Type         Cell                   Per island Use in a fix
+============ ====================== ========== ===========================================
+``flop``     ``DFFHQNx1``           1          a new or corrected register bit
+``nand2``    ``NAND2x1``            2          address and strobe decode, conditions
+``nor2``     ``NOR2x1``             2          address and strobe decode, conditions
+``inv``      ``INVx1``              2          polarity, the select of the multiplexer
+``ao21``     ``AO21x1``             1          a term added to a condition
+``oa21``     ``OA21x2``             1          a term added to a condition
+``xor2``     ``XOR2x2``             1          a compare or a toggle
+``mux2``     ``AO22x1``             1          with an inverter, a 2:1 read-back or next-state mux
+``buf``      ``BUFx2``              1          drive for a long detour
+``tiehi``    ``TIEHIx1``            1          a constant 1, such as a new reset value
+``tielo``    ``TIELOx1``            2          hold the island's 24 inputs low, 12 each
+============ ====================== ========== ===========================================
+
+The mix follows from the fixes that a register map or a control path takes. A
+register-map fix (a bit added, a wrong reset value or a wrong read-back) needs a
+flop, a decode of its address and write strobe in two or three NAND and NOR gates
+with an inverter, and a 2:1 read-back multiplexer. A control fix (a condition
+missing from a state machine or a handshake) needs an AND-OR or OR-AND term, one
+or two inverters and sometimes an XOR for a compare. Either kind takes one flop
+and four to eight gates, which one island provides. The kit has no 2:1
+multiplexer cell, so the island's AO22 and one of its inverters form it. All
+spares are RVT cells of the smallest size that the flow uses, for the least
+leakage.
+
+The count follows from the reach of an ECO net at 1 GHz. With the platform's
+average wire of 32 ohm and 0.17 fF per um, a spare 20 um away adds a 40 um
+detour of about 7 fF, so that one spare gate costs about 40 ps at SS with its
+wires, a twenty-fifth of the cycle. A reach of 20 um thus keeps a fix of three
+gates in series within about 120 ps. The islands therefore stand on a 20 um grid
+over the partition's logic below the SRAM row, which puts every spare type within
+20 um of any point there. At the top, whose logic fills the west and east strips,
+one column of islands stands 30 um apart along each strip, within 15 um of any
+point along it. More islands stand beside the control logic, at the centers of
+its cells split into three or four parts along x, or at the nearest free place
+where those lie in a channel.
+
+============== ============= ================================================ ======= ======= ========= =======
+Level          Grid islands  Control islands                                  Islands Cells   Area      Share
+============== ============= ================================================ ======= ======= ========= =======
+partition      30            sequencer 3, readout 3, bank control 2           38      570     53.7 um²  1.0%
+top            16            register map 4, scheduler 3, collector 3         26      390     36.8 um²  0.9%
+============== ============= ================================================ ======= ======= ========= =======
+
+The share is of release 1.2's standard-cell area (5,300 and 4,096 um²). The bank
+control's registers lie in the bank channels, where no island may stand, so its
+islands stand at the channels' mouths below the SRAM row, and two of its four
+fell within 8 um of another island and were left out. The 66 control registers
+inside the channels are up to about 90 um from the nearest spare, so a fix there
+pays a longer detour. Every other control register of the partition has each
+spare type within 18.4 um.
+
+Placement rules. An island keeps 3 um from every macro, which is the macro's 2 um
+halo and 1 um of clearance, stays out of every channel (a gap under 20 um between
+two macros, its mouth included to the same 3 um), and keeps 8 um from the next
+island. The place stage lays the islands after the first global placement, which
+orders the scan chains, and before the timing-driven placement, and locks them.
+Every spare input is tied low through its island's own tie cells and every output
+is left open. Repair, resizing and buffering leave the spares and their tie nets
+alone (dont_touch). The spare flops hang on ``core_clk``, so that the clock tree
+gives each a leaf and an ECO needs no clock wire. Sign-off's ``clocks`` and
+``constrained`` checks pass with them on the tree, and passed as well on a copy of
+the routed partition whose spare flops had their clocks tied low, so the choice
+rests on the ECO (run record s16). The spare flops are marked dont_touch once the
+tree is built, because the tree builder stops at a flop that it may not touch. The spare flop has no scan twin and stands in no chain.
+
+``make spares`` reports the spares of each level by island and type, and the
+distance from each unit's registers to the nearest spare of each type. The
+floorplan and scan target check in CI holds the partition's island count and mix,
+the reach of the control registers below the SRAM row (25 um), the islands'
+clearance from the SRAMs, the tie-offs, the spare flops' clock, and that no spare
+pin is on a scan chain. It is seen to fail on a copy with one island removed, on
+one with a spare input on a scan net, and on one with a spare flop renamed out of
+the spares.
+
+ECO stage
+=========
+
+Each level's flow has an ECO stage between routing and the finish stage
+(``flow/ljpme_partition/eco.tcl``, ``flow/ljpme_spreader/eco.tcl``, ``make
+eco-partition``, ``make eco-top``). It reads the routed database, extracts its
+wires and times every scene on them. The kit's extraction rules have one corner,
+whose wires every scene reads. Each mode's constraints are then read again with
+its own scene alone in view, so that each corner's port budgets reference the
+register nearest that corner's mean clock arrival, as sign-off does one corner at
+a time.
+
+The stage fixes what routing left: hold below the flow's repair margin (10 ps in
+the partition, 5 ps at the top) in any scene, and slew, capacitance and fanout
+violations. Every cell that was routed is locked first, so only new and resized
+cells are legalized. The nets on those cells lose their wires and are routed
+again, globally and then in detail, while the rest of the layout keeps its own.
+The stage then places the fill cells and writes the database that the finish
+stage checks, extracts and streams. With nothing to fix it says so and only fills.
+Its summary (``reports/6_eco.summary.rpt``) gives setup and hold in every scene
+before and after, and the cells added and resized and the nets rerouted.
+
 Budgets
 =======
 
