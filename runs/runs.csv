@@ -66,3 +66,10 @@ p21h,ljpme_partition,place,46.1,0.0,,534,,,,trial; p21f with the SRAM row a halo
 p21i,ljpme_partition,place,48.5,0.0,,496,,,,trial; and density held to 50% at the bank channel mouths; 34792 cells; SLVT 26.5%; not routed
 s15,ljpme_partition,final,18.5,0.0,5.1,,0,5299.8,56.9,release 1.2 clean sign-off of fbf7970; layout p21e rebuilt bit for bit; 42266 cells; SIGNOFF PASS under the release bars
 s15,ljpme_spreader,final,90.3,0.0,9.2,,0,4095.7,87.4,release 1.2 clean sign-off of fbf7970; layout t13e rebuilt; DEF equal; 24595 cells; SIGNOFF PASS under the release bars
+p22a,ljpme_partition,final,16.2,0.0,11.1,,0,5352.4,57.1,spare islands before the channel-mouth rule; sign-off --only hold +10.6 ps FF; 42320 cells; ECO nothing to fix
+p22b,ljpme_partition,final,18.6,0.0,13.8,0,0,5298.8,56.9,release 1.3 partition; 38 spare islands; ECO padded hold to 11 ps with 441 cells; 42181 cells
+t14a,ljpme_spreader,final,46.8,0.0,9.9,0,0,,87.6,spares; strips balanced once on the estimates; 1701 buffers at global route; 27730 cells
+t14b,ljpme_spreader,final,21.6,0.0,8.7,0,0,,87.6,strips balanced twice; 27791 cells
+t14c,ljpme_spreader,final,43.3,0.0,11.2,0,0,,87.5,setup on global routes by sizing alone; 26305 cells
+t14d,ljpme_spreader,route,39.4,0.0,12.6,0,0,,87.4,and slack given back for area after the tree; 25340 cells; not finished
+t14e,ljpme_spreader,final,39.8,0.0,11.4,0,0,,87.4,and hold padded only where it misses 5 ps; 25061 cells; flat hold -3.9 ps at FF on grid outputs
