@@ -18,6 +18,49 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 eco_extract $rules $::env(RESULTS_DIR)/6_eco_routed.spef
 
+# slow the grid outputs' port buffers where their hold at FF is thin
+# The block's flat timing times these outputs against the mean arrival of every register, the partitions' too,
+# which at FF comes later than the top's own mean and shares less of the clock path: grid_data[160] held +25.9 ps
+# here and -3.9 ps in the flat block (run t14e). A delay cell of the buffer's footprint in its place adds the delay
+# without a cell or a move, and only its two nets are routed again.
+set output_hold_margin 40
+set swapped {}
+set delay_master [[ord::get_db] findMaster HB2xp67_ASAP7_75t_R]
+global_route -start_incremental
+foreach port [get_ports grid_*] {
+  if {[get_property $port direction] ne "output"} {
+    continue
+  }
+  set paths [find_timing_paths -path_delay min -to $port -scene func_ff]
+  if {[llength $paths] == 0 || [get_property [lindex $paths 0] slack] >= $output_hold_margin} {
+    continue
+  }
+  set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $port]]]
+  set driver [[$net getFirstOutput] getInst]
+  if {[[$driver getMaster] getName] ne "BUFx2_ASAP7_75t_R"} {
+    continue
+  }
+  $driver swapMaster $delay_master
+  lappend swapped $driver
+}
+foreach inst $swapped {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+global_route -end_incremental
+if {[llength $swapped] > 0} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_outputs.drc.rpt -verbose 0
+  eco_extract $rules $::env(RESULTS_DIR)/6_eco_outputs.spef
+}
+puts "6_eco: [llength $swapped] grid output buffers made delay cells"
+set summary [open $::env(REPORTS_DIR)/6_eco.summary.rpt a]
+puts $summary "output_buffers_delayed [llength $swapped]"
+close $summary
+
 # fix hold to the top's repair margin, and slew, capacitance and fanout, then fill the rows
 set hold_margin 5
 eco_repair 6_eco $hold_margin $rules $clock_layers
