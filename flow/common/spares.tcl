@@ -379,3 +379,37 @@ proc protect_spares {prefix {flops 0}} {
     }
   }
 }
+
+# Take the spare flops off their clock leaves and tie their clocks low with the island's own tie cell, and return
+# the nets whose pins changed
+# The leaves stay beside the islands, so a fix that uses a flop joins it to the nearest leaf with a short wire.
+proc tie_spare_flop_clocks {prefix} {
+  set block [ord::get_db_block]
+  set changed [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match ${prefix}* $name] || ![string match DFF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clock [$inst findITerm CLK]
+    set leaf [$clock getNet]
+    set tie [$block findNet [regsub {_flop_0$} $name {_tielo_0_net}]]
+    if {$tie eq "NULL"} {
+      error "spares: no tie net for $name"
+    }
+    if {$leaf eq $tie} {
+      continue
+    }
+    $inst setDoNotTouch 0
+    $tie setDoNotTouch 0
+    if {$leaf ne "NULL"} {
+      $clock disconnect
+      dict set changed [$leaf getName] $leaf
+    }
+    $clock connect $tie
+    dict set changed [$tie getName] $tie
+    $inst setDoNotTouch 1
+    $tie setDoNotTouch 1
+  }
+  return [dict values $changed]
+}

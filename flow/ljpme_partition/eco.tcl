@@ -21,6 +21,25 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 eco_extract $rules $::env(RESULTS_DIR)/6_eco_routed.spef
 
+# tie the spare flops' clocks low, and route the leaves and tie nets again
+# On their leaves the 38 spare flops drew about a tenth of a milliwatt of clock power in each partition, which
+# took the block past its power goal (run s16).
+source flow/common/spares.tcl
+global_route -start_incremental
+set tied_nets [tie_spare_flop_clocks $spare_prefix]
+foreach net $tied_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_spares.drc.rpt -verbose 0
+eco_extract $rules $::env(RESULTS_DIR)/6_eco_spares.spef
+puts "6_eco: spare flop clocks tied low, [llength $tied_nets] nets routed again"
+set summary [open $::env(REPORTS_DIR)/6_eco.summary.rpt a]
+puts $summary "spare_clock_nets_rerouted [llength $tied_nets]"
+close $summary
+
 # fix hold to a margin of 11 ps, and slew, capacitance and fanout, then fill the rows
 # Sign-off read hold 0.5 ps below the flow's figure on a trial partition (10.6 against 11.1 ps at FF), so the ECO
 # pads 1 ps over the route stage's margin to leave sign-off at 10 ps or more. Decap cells stay out, because after

@@ -51,14 +51,27 @@ foreach inst $swapped {
     }
   }
 }
+
+# tie the spare flops' clocks low in the same round
+# On their leaves the spare flops of both levels drew 0.3 to 0.4 mW of clock power, which took the block past its
+# power goal (run s16).
+source flow/common/spares.tcl
+set tied_nets [tie_spare_flop_clocks $spare_prefix]
+foreach net $tied_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "6_eco: spare flop clocks tied low, [llength $tied_nets] nets routed again"
 global_route -end_incremental
-if {[llength $swapped] > 0} {
+if {[llength $swapped] + [llength $tied_nets] > 0} {
   detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_outputs.drc.rpt -verbose 0
   eco_extract $rules $::env(RESULTS_DIR)/6_eco_outputs.spef
 }
 puts "6_eco: [llength $swapped] grid output buffers made delay cells"
 set summary [open $::env(REPORTS_DIR)/6_eco.summary.rpt a]
 puts $summary "output_buffers_delayed [llength $swapped]"
+puts $summary "spare_clock_nets_rerouted [llength $tied_nets]"
 close $summary
 
 # fix hold to the top's repair margin, and slew, capacitance and fanout, then fill the rows
