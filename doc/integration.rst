@@ -276,10 +276,10 @@ place and is marked dont_touch, so that no repair of either level touches it. It
 inputs are tied low through its island's own tie-low cells and its outputs are
 open. To use a spare, disconnect the inputs that the fix needs from the tie net,
 connect them and the output to the new nets, and route the changed nets. The
-spare flops are clocked by ``core_clk`` through a leaf of the clock tree, so a
-spare flop needs no clock wire. Sign-off's clock and constraint checks pass with
-the spare flops on the tree, and they passed too on a copy of the partition with
-the spare flops' clocks tied low (run record s16).
+spare flops' clocks are tied low too, beside a leaf of the clock tree that the
+tree builder placed for them, so a fix that uses a spare flop joins its clock pin
+to that leaf with a short wire. Sign-off's clock and constraint checks pass with
+the spare flops on the tree and with their clocks tied (run record s16).
 
 Each level's flow ends its layout with an ECO stage (``make eco-partition``,
 ``make eco-top``) that fixes hold below the repair margin, slew, capacitance and

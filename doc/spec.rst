@@ -762,12 +762,16 @@ island. The place stage lays the islands after the first global placement, which
 orders the scan chains, and before the timing-driven placement, and locks them.
 Every spare input is tied low through its island's own tie cells and every output
 is left open. Repair, resizing and buffering leave the spares and their tie nets
-alone (dont_touch). The spare flops hang on ``core_clk``, so that the clock tree
-gives each a leaf and an ECO needs no clock wire. Sign-off's ``clocks`` and
-``constrained`` checks pass with them on the tree, and passed as well on a copy of
-the routed partition whose spare flops had their clocks tied low, so the choice
-rests on the ECO (run record s16). The spare flops are marked dont_touch once the
-tree is built, because the tree builder stops at a flop that it may not touch. The spare flop has no scan twin and stands in no chain.
+alone (dont_touch). The spare flops hang on ``core_clk`` through placement,
+clock tree and routing, so that the tree gives each a leaf beside its island, and
+the ECO stage then ties their clocks low with the island's own tie cell. On their
+leaves the spare flops drew about 0.1 mW of clock power in each partition, which
+took the block past its power goal (run record s16), while sign-off's ``clocks``
+and ``constrained`` checks pass either way: on the routed partition with the
+flops on their leaves, and on a copy with their clocks tied low. A fix that uses a
+spare flop joins its clock pin to the leaf beside the island with a short wire.
+The flops are marked dont_touch once the tree is built, because the tree builder
+stops at a flop that it may not touch. The spare flop has no scan twin and stands in no chain.
 
 ``make spares`` reports the spares of each level by island and type, and the
 distance from each unit's registers to the nearest spare of each type. The
@@ -790,7 +794,13 @@ its own scene alone in view, so that each corner's port budgets reference the
 register nearest that corner's mean clock arrival, as sign-off does one corner at
 a time.
 
-The stage fixes what routing left: hold below the flow's repair margin (10 ps in
+The stage first ties the spare flops' clocks low and, at the top, turns the grid
+outputs' port buffers whose hold at FF is under 40 ps into delay cells of the same
+footprint (``HB2xp67``). The block's flat timing times those outputs against the
+mean arrival of every register, the partitions' too, which comes later at FF than
+the top's own mean and shares less of the clock path, so the top alone read
++25.9 ps where the flat block read -3.9 ps (run record t14). The stage then fixes
+what routing left: hold below the flow's repair margin (11 ps in
 the partition, 5 ps at the top) in any scene, and slew, capacitance and fanout
 violations. Every cell that was routed is locked first, so only new and resized
 cells are legalized. The nets on those cells lose their wires and are routed
