@@ -69,14 +69,20 @@ proc rise_arrival {scene pin} {
   return [list $early $late]
 }
 
-# Register clock pins of the tree, without macros and clock gates
+# Register clock pins of the tree, without macros, clock gates and flops whose clock is tied
 proc register_clock_pins {} {
   set pins {}
   foreach pin [all_registers -edge_triggered -clock_pins] {
     set cell [get_property [$pin instance] ref_name]
-    if {[string match SDF* $cell] || [string match DFF* $cell]} {
-      lappend pins $pin
+    if {![string match SDF* $cell] && ![string match DFF* $cell]} {
+      continue
     }
+    set net [[[ord::get_db_block] findInst [get_full_name [$pin instance]]] findITerm [get_name $pin]]
+    set driver [[$net getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    lappend pins $pin
   }
   return $pins
 }

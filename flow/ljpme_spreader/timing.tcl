@@ -45,6 +45,10 @@ proc strip_register_pins {clock side root_x} {
       continue
     }
     set inst [[ord::get_db_block] findInst [get_full_name [$pin instance]]]
+    set driver [[[$inst findITerm [get_name $pin]] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
     set x [expr {double([lindex [$inst getLocation] 0]) / $dbu}]
     if {$side eq "all" || ($side eq "west") == ($x < $root_x)} {
       lappend pins $pin
