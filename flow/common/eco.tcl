@@ -42,10 +42,10 @@ proc eco_extract {rules spef} {
   read_modes_by_corner
 }
 
-# Fix what routing left, hold below the margin and slew, capacitance and fanout, with every other cell locked, and
-# reroute the nets that the fix touched
+# Fix what routing left, hold below the margin, setup below its own margin by sizing alone, and slew, capacitance
+# and fanout, with every other cell locked, and reroute the nets that the fix touched
 # New and resized cells alone may move, so the rest of the layout and its wires stay as routed.
-proc eco_repair {stage hold_margin rules clock_layers} {
+proc eco_repair {stage hold_margin rules clock_layers {setup_margin 0}} {
   set block [ord::get_db_block]
   set before [eco_slacks]
   set electrical [eco_electrical_violations]
@@ -55,7 +55,7 @@ proc eco_repair {stage hold_margin rules clock_layers} {
   puts [format "%s: before, worst setup %.1f ps, worst hold %.1f ps, %d electrical violations" $stage $worst_setup \
     $worst_hold $electrical]
 
-  if {$worst_hold >= $hold_margin && $electrical == 0} {
+  if {$worst_hold >= $hold_margin && $worst_setup >= $setup_margin && $electrical == 0} {
     puts "$stage: nothing to fix, so the routed layout stays as it is"
     eco_note $stage 0 0 0
     return 0
@@ -75,6 +75,9 @@ proc eco_repair {stage hold_margin rules clock_layers} {
   # repair with the delay cells free for hold
   global_route -start_incremental
   repair_design
+  if {$worst_setup < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning
+  }
   set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
   unset_dont_use $delay_cells
   repair_timing -hold -hold_margin $hold_margin

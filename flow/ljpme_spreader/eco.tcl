@@ -75,8 +75,11 @@ puts $summary "spare_clock_nets_rerouted [llength $tied_nets]"
 close $summary
 
 # fix hold to the top's repair margin, and slew, capacitance and fanout, then fill the rows
+# Setup below 10 ps is sized up too: the block's flat timing read the top's input paths 3 ps worse than the top
+# alone, and the top's routed setup came within 2 ps of zero on atom_valid (run t14h).
 set hold_margin 5
-eco_repair 6_eco $hold_margin $rules $clock_layers
+set setup_margin 10
+eco_repair 6_eco $hold_margin $rules $clock_layers $setup_margin
 filler_placement FILLER*
 global_connect
 
