@@ -76,6 +76,18 @@ proc eco_repair {stage hold_margin rules clock_layers {setup_margin 0}} {
   global_route -start_incremental
   repair_design
   if {$worst_setup < $setup_margin} {
+    # Free the cells of the paths under the margin, which the repair may size; no buffer is added. Locked, they
+    # could not be sized, and the top's 1.9 ps stayed as it was (run t14h).
+    foreach path [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 200 \
+        -endpoint_path_count 1 -scene func_ss] {
+      foreach point [get_property $path points] {
+        set inst [$block findInst [get_full_name [[get_property $point pin] instance]]]
+        if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED" && ![$inst isDoNotTouch] \
+            && [dict get $statuses [$inst getName]] eq "PLACED"} {
+          $inst setPlacementStatus PLACED
+        }
+      }
+    }
     repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning
   }
   set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
