@@ -88,6 +88,14 @@ Bank                   p21e           p22b
 
 Banks 0 and 3 still come later than their aim, but none now comes after the registers' mean.
 
+p22c
+----
+
+Sign-off showed that the spare flops on their leaves drew about 0.1 mW of clock power in each partition
+(run record s16). The ECO stage of p22c ties their clocks low and routes the 52 changed nets again, then
+pads hold as in p22b, with 522 hold cells this time: 42,262 placed cells, setup +22.9 ps at SS and hold
++13.6 ps at FF at sign-off, 46.74 mW. p22c is the release layout.
+
 Not done
 --------
 

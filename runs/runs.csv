@@ -73,3 +73,7 @@ t14b,ljpme_spreader,final,21.6,0.0,8.7,0,0,,87.6,strips balanced twice; 27791 ce
 t14c,ljpme_spreader,final,43.3,0.0,11.2,0,0,,87.5,setup on global routes by sizing alone; 26305 cells
 t14d,ljpme_spreader,route,39.4,0.0,12.6,0,0,,87.4,and slack given back for area after the tree; 25340 cells; not finished
 t14e,ljpme_spreader,final,39.8,0.0,11.4,0,0,,87.4,and hold padded only where it misses 5 ps; 25061 cells; flat hold -3.9 ps at FF on grid outputs
+p22c,ljpme_partition,final,22.9,0.0,13.6,0,0,5303.5,56.9,release 1.3 partition; ECO ties the spare flops' clocks and pads hold with 522 cells; 42262 cells; sign-off --only
+t14f,ljpme_spreader,route,15.7,0.0,10.2,0,0,,87.4,t14e with FF balance errors at full weight; 25298 cells; not kept
+t14g,ljpme_spreader,final,39.8,0.0,11.4,0,0,4131.3,87.4,t14e with 410 grid output buffers made delay cells; flat hold FF +10.2 ps; block 200.13 mW over its goal
+t14h,ljpme_spreader,final,5.3,0.0,12.3,0,0,4131.1,87.4,release 1.3 top over p22c; spare flops tied; setup sized in the ECO; 25034 cells; sign-off --only
