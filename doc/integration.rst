@@ -116,21 +116,21 @@ To rebuild the tree after a change of the script or of the partition's views, ru
 so the clock stage, routing and finish of the top are redone and placement is
 kept.
 
-The figures below are from the flat clock check (``make own-clocks``) in run s12,
-on the routed top of run t12 with the routed partitions of run p20, with extracted
-parasitics at both levels.
+The figures below are from the flat clock check (``make own-clocks``) of run record s16, on the routed top of
+run t14h with the routed partitions of run p22c, with extracted parasitics at both levels. The spare flops,
+whose clocks the ECO stage ties low, are not counted.
 
 ============================================ ============ ============ ==========
 Figure                                       SS           FF           Limit
 ============================================ ============ ============ ==========
-H-tree tap arrival, late                     189.6 to     119.7 to
-                                             190.4 ps     120.5 ps
-H-tree tap arrival spread                    0.8 ps       0.8 ps       15 ps
-insertion from a tap to partition flops      200 to 266   119 to 164
+H-tree tap arrival, late                     191.6 to     121.2 to
+                                             192.1 ps     121.8 ps
+H-tree tap arrival spread                    0.5 ps       0.5 ps       15 ps
+insertion from a tap to partition flops      262 to 303   148 to 175
                                              ps           ps
-clock pin to any flop                        455.9 ps     284.3 ps     595 ps
-flat ``core_clk`` skew, both levels          66.4 ps      45.8 ps      100 ps
-spread of the mean arrivals, strips and      12.8 ps      7.5 ps       70 ps SS,
+clock pin to any flop                        495.5 ps     296.6 ps     595 ps
+flat ``core_clk`` skew, both levels          48.8 ps      48.4 ps      100 ps
+spread of the mean arrivals, strips and      7.1 ps       17.2 ps      70 ps SS,
 partitions                                                             48 ps FF
 ============================================ ============ ============ ==========
 

@@ -578,6 +578,10 @@ that the SRAM gates hung early no longer take. The partition's ``scan_en`` takes
 150 repair buffers in place of 242, and its SRAM data pins take about 350 more
 hold cells.
 
+Release 1.3 places 42,262 cells in each partition and 25,034 at the top, or 194,082 for the block, of which
+2,670 are spare cells (runs p22c, t14h and s16). The partition's ECO stage adds 522 hold cells, and the top's
+three repair changes of run record t14 take back the cells that strips balanced to the partitions first cost.
+
 The corrected plan is about 32,500 synthesized and 42,500 placed cells for each
 partition, and 20,000 synthesized and 25,000 placed cells for the top's own
 logic, or about 195,000 placed cells for the block. Neither level was padded or
