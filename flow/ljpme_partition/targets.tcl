@@ -28,7 +28,7 @@ set scan_flop_pattern SDF*
 set plain_flop_pattern DFF*
 
 # spare cells
-# The island count and mix are those that the place stage lays at a 20 um pitch beside the control groups.
+# The island count, mix and reach are the specification's (section Spare cells).
 set spare_prefix spare_
 set target_spare_islands 38
 set target_island_cells {flop 1 nand2 2 nor2 2 inv 2 ao21 1 oa21 1 xor2 1 mux2 1 buf 1 tiehi 1 tielo 2}
