@@ -2,32 +2,32 @@ name,figure,value
 ljpme_partition,bench_cycles_per_atom,8
 ljpme_partition,bench_readout_cycles,2048
 ljpme_partition,bench_spread_done_cycles,31
-ljpme_partition,cell_area_um2,5299.84
+ljpme_partition,cell_area_um2,5303.49
 ljpme_partition,core_area_um2,29272.5
 ljpme_partition,die_area_um2,30022.6
 ljpme_partition,die_aspect,1.29468
 ljpme_partition,excepted_endpoints,0
 ljpme_partition,exceptions,1
-ljpme_partition,hold_slack_ns,0.005104
+ljpme_partition,hold_slack_ns,0.013598
 ljpme_partition,period_ns,1
-ljpme_partition,power_mw,46.6994
-ljpme_partition,setup_slack_ns,0.01852
+ljpme_partition,power_mw,46.7362
+ljpme_partition,setup_slack_ns,0.022915
 ljpme_partition,synth_cells,32285
 ljpme_partition,timed_endpoints,18122
-ljpme_partition,wire_length_um,477164
+ljpme_partition,wire_length_um,474265
 ljpme_spreader,bench_cycles_per_atom,8
 ljpme_spreader,bench_readout_cycles,2048
 ljpme_spreader,bench_spread_done_cycles,31
-ljpme_spreader,cell_area_um2,4095.68
+ljpme_spreader,cell_area_um2,4131.11
 ljpme_spreader,core_area_um2,144460
 ljpme_spreader,die_area_um2,147818
 ljpme_spreader,excepted_endpoints,64
 ljpme_spreader,exceptions,3
-ljpme_spreader,hold_slack_ns,0.00917
+ljpme_spreader,hold_slack_ns,0.012308
 ljpme_spreader,multicycles,19
 ljpme_spreader,period_ns,1
-ljpme_spreader,power_mw,199.518
-ljpme_spreader,setup_slack_ns,0.090294
+ljpme_spreader,power_mw,199.701
+ljpme_spreader,setup_slack_ns,0.005327
 ljpme_spreader,synth_cells,20070
 ljpme_spreader,timed_endpoints,35053
-ljpme_spreader,wire_length_um,322308
+ljpme_spreader,wire_length_um,315828
