@@ -1,0 +1,57 @@
+# Release 1.4: the STATUS summary bits, wired from spare cells in the metal layers of release 1.3's routed top.
+# 'make eco-source' writes the patched RTL and testbench that the design file names; the partition's release 1.3
+# sign-off stands.
+include = ["signoff/ljpme_spreader.limits.toml", "signoff/ljpme_spreader.sources.toml"]
+design = "designs/ljpme_spreader_eco.json"
+related_clocks = [["core_clk", "axi_clk"]]
+
+[vars]
+partition = "build/ljpme_partition"
+start = "build/ljpme_spreader"
+top = "build/ljpme_spreader_eco"
+synth = "build/eco/syn/ljpme_spreader"
+
+[files]
+synth = "$synth/ljpme_spreader.v"
+def = "$top/6_final.def"
+gds = "$top/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+# The routed partition's abstract, GDS and timing views, each corner written in a session of its own.
+[[macro]]
+name = "ljpme_partition"
+lef = "$partition/views/ljpme_partition.lef"
+gds = "$partition/6_final.gds"
+lib = { slow = "$partition/views/ljpme_partition_ss.lib", typical = "$partition/views/ljpme_partition_tt.lib", fast = "$partition/views/ljpme_partition_ff.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ljpme_spreader.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ljpme_spreader.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the RTL ties the scan outputs low, and the layout swaps in scan flops and stitches the chains after placement"
+
+# Inputs that the specification leaves unread.
+[[allow]]
+what = "unread_input"
+names = ["atom_data[62]", "atom_data[63]"]
+reason = "bits 63:62 of the atom record are reserved and ignored; the streamer's record has no field there"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "every register is a full 32-bit word and there is no WSTRB, so the byte offset in address bits 1:0 is ignored"
