@@ -322,6 +322,46 @@ handoff: finish-top views-partition $(TOP_HANDOFF_VIEW_DIR)/$(TOP).lef \
 
 .PHONY: handoff
 
+# release 1.4 ECO: the STATUS summary bits, wired from the routed top's spare cells
+# The plan is found in release 1.3's routed top and committed; 'make eco-plan' writes it again, and the ECO stops if
+# the top it starts from gives another plan. The ECO's top has a folder of its own, so release 1.3's stays as built.
+ECO_DIR = $(BUILD)/$(TOP)_eco
+ECO_PLAN = eco/status_summary.plan
+ECO_PLAN_LIBS = $(foreach vt,$(VT_NAMES),$(foreach group,AO OA SIMPLE,$(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz) \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+ECO_PLAN_RUN = python3 scripts/eco_status_plan.py --def $(TOP_DIR)/6_final.def --liberty $(ECO_PLAN_LIBS)
+ECO_ENV = $(TOP_CORNER_ENV) RESULTS_DIR=$(ECO_DIR) REPORTS_DIR=$(ECO_DIR)/reports START_DB=$(TOP_DIR)/6_final.odb \
+  ECO_PLAN=$(ECO_PLAN)
+
+eco-plan: $(TOP_DIR)/6_final.odb
+	@$(ECO_PLAN_RUN) --plan $(ECO_PLAN)
+
+$(ECO_DIR)/plan.txt: $(TOP_DIR)/6_final.odb $(ECO_PLAN) scripts/eco_status_plan.py
+	@mkdir -p $(ECO_DIR)
+	@$(ECO_PLAN_RUN) --plan $@.new > $(ECO_DIR)/plan.log || { cat $(ECO_DIR)/plan.log; exit 1; }
+	@grep -v "^# Generated" $@.new > $@.found; grep -v "^# Generated" $(ECO_PLAN) > $@.committed
+	@cmp -s $@.found $@.committed \
+	  || { echo "eco: the routed top gives another plan than $(ECO_PLAN)"; diff $@.found $@.committed | head; exit 1; }
+	@mv $@.new $@
+	@echo "eco: $(ECO_PLAN) holds for $(TOP_DIR)/6_final.def"
+
+$(ECO_DIR)/bumps.csv: $(TOP_DIR)/6_final.odb
+	@mkdir -p $(ECO_DIR)
+	@cp $(TOP_DIR)/bumps.csv $@
+
+$(eval $(call layout_stage,$(ECO_DIR),$(TOP),6_eco,$(ECO_DIR)/plan.txt $(TOP_DIR)/6_final.odb $(TOP_LATE_INPUTS),eco_status,ECO_ENV))
+$(eval $(call layout_stage,$(ECO_DIR),$(TOP),6_final,$(ECO_DIR)/6_eco.odb $(ECO_DIR)/bumps.csv $(TOP_LATE_INPUTS) flow/common/merge_gds.py,finish,ECO_ENV))
+
+eco-top-status: $(ECO_DIR)/6_eco.odb
+finish-eco: $(ECO_DIR)/6_final.odb
+
+# synthesis of the patched RTL, which the ECO's netlist is proved equal to
+ECO_SYN_DIR = $(BUILD)/eco/syn
+synth-eco: eco-source
+	@$(MAKE) --no-print-directory synth-top TOP_RTL='$(ECO_TOP_RTL)' SYN_DIR=$(ECO_SYN_DIR)
+
+.PHONY: eco-plan eco-top-status finish-eco synth-eco
+
 # pictures from DEF
 $(PART_DIR)/$(PART)_placed.png: $(PART_DIR)/3_place.odb flow/common/picture.tcl
 	DEF_FILE=$(PART_DIR)/3_place.def IMAGE_FILE=$@ ADDITIONAL_LEFS='$(SRAM_LEF)' $(VIEWER) flow/common/picture.tcl > $(PART_DIR)/logs/picture.log

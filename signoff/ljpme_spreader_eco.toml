@@ -55,3 +55,46 @@ reason = "bits 63:62 of the atom record are reserved and ignored; the streamer's
 what = "unread_input"
 names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
 reason = "every register is a full 32-bit word and there is no WSTRB, so the byte offset in address bits 1:0 is ignored"
+
+# Release 1.3's routed top is the start. Only the metal and via layers of the signal routing may change, since the
+# ECO joins spare cells that stand in the base layers already.
+[frozen]
+start = "$start/6_final.odb"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7"]
+reason = "release 1.4 adds the STATUS summary bits as a metal-only ECO on the spare cells of release 1.3"
+
+# The ECO's own goals, set from its plan before the run (eco/status_summary.plan): no cell added, removed, moved or
+# resized, and the 24 nets that the plan changes routed again, 8 of them new.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 24
+
+# release 1.3's goals of the top, which the ECO keeps
+[[goal]]
+figure = "cell_area_um2"
+max = 4146.8
+
+[[goal]]
+figure = "placed_cells"
+max = 25090
+
+[[goal]]
+figure = "power_mw"
+max = 200.0
