@@ -361,6 +361,48 @@ doc/layout.png: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.gds $(PART_DIR)/6_fina
 
 readme-picture: doc/layout.png
 
+# release 1.4 ECO: patched RTL and testbench
+# Release 1.3's rtl/ and tb/ stay as they are, and the STATUS summary bits live as patches applied to a copy.
+# designs/$(TOP)_eco.json names the copy's files under build/eco/src, so keep BUILD at build for the checks.
+ECO_SRC = $(BUILD)/eco/src
+ECO_PATCHES = eco/status_summary_rtl.patch eco/status_summary_tb.patch
+ECO_INPUTS = $(sort $(shell find rtl tb -type f))
+ECO_TOP_RTL = $(addprefix $(ECO_SRC)/,$(PKG) $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/top/*.sv)) \
+  rtl/partition/ljpme_partition.sv)
+ECO_CONFIG = signoff/$(TOP)_eco.toml
+ECO_CORES = 4
+
+$(BUILD)/eco/source.sha: FORCE
+	$(call stamp,$(ECO_INPUTS) $(ECO_PATCHES),$(ECO_SRC))
+
+# Apply each patch exactly, with no fuzz and no offset, so that a patch made for other sources fails.
+$(ECO_SRC)/patched: $(BUILD)/eco/source.sha
+	@echo "eco: copy of rtl/ and tb/ with $(notdir $(ECO_PATCHES))"
+	@rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)
+	@cp -r rtl tb $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+	  patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) -i $(CURDIR)/$$patch > $(BUILD)/eco/patch.log 2>&1 \
+	    && ! grep -q "^Hunk" $(BUILD)/eco/patch.log \
+	    || { echo "eco: $$patch does not apply cleanly"; cat $(BUILD)/eco/patch.log; exit 1; }; \
+	  grep "^patching" $(BUILD)/eco/patch.log; \
+	done
+	@touch $@
+
+eco-source: $(ECO_SRC)/patched
+
+# bench and coverage of the patched copy
+# Sign-off uses every core the process may run on unless -j is given.
+eco-function: eco-source
+	@echo "eco: bench and coverage of the patched $(TOP)"
+	@signoff run $(ECO_CONFIG) --only lock,design,bench,coverage -j $(ECO_CORES) --out $(BUILD)/eco/function
+
+ci-eco: eco-source
+	@echo "ci: bench of the patched $(TOP)"
+	@signoff run $(ECO_CONFIG) --only lock,design,bench -j $(CI_CORES) --out $(CI_DIR)/signoff/$(TOP)_eco
+
+.PHONY: eco-source eco-function ci-eco
+
 # continuous integration
 # Keep going after a failed step, so that one run reports every failure.
 CI_DIR = $(BUILD)/ci
@@ -368,7 +410,7 @@ CI_CORES = 8
 
 ci:
 	@$(MAKE) --no-print-directory -k ci-function ci-model ci-flow eq-partition ci-early ci-targets ci-targets-fault \
-	  ci-check-faults
+	  ci-check-faults ci-eco
 
 # bench, coverage (from the RTL freeze) and mutants of both levels
 # The partition is tested where it stands, by the top's bench, whose runs its mutant check repeats unchanged first.
