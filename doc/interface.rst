@@ -135,7 +135,8 @@ Writes to read-only registers are answered OKAY and change nothing.
 Address      Name             Access  Reset Fields
 ============ ================ ======= ===== ==============================================
 0x000        ``STATUS``       RO      C     [0] busy, [1] armed, [2] spreading,
-                                            [3] reading out, [4] core in reset or clearing
+                                            [3] reading out, [4] core in reset or clearing,
+                                            [5] saturated, [6] range error (from release 1.4)
 0x004        ``FRAME_ATOMS``  RW      A     [23:0] frame length, arms the next frame
 0x008        ``ATOM_COUNT``   RO      C     [23:0] atoms accepted in the current or last frame
 0x00C        ``FIFO_LEVEL``   RO      C     [7:0] records waiting, 0 to 129
@@ -165,6 +166,15 @@ after that. Coefficients are 12-bit two's complement (Q1.11).
 * spreading is high from a frame's first accepted atom to its ``grid_spread_done``.
 * reading out is high from the pop of the frame's last atom from the FIFO to the
   frame's last beat at the east port.
+* saturated (from release 1.4) is high while any flag of ``SAT_FLAGS`` is set. It
+  clears when you have cleared every flag, and on a core reset.
+* range error (from release 1.4) is high while the range flag (bit 31 of
+  ``RANGE_ERRORS``) is set. It clears when you write 1 to that bit, and on a core
+  reset.
+
+Bits 5 and 6 are read through the same path as ``SAT_FLAGS`` and ``RANGE_ERRORS``,
+so a read of ``STATUS`` shows the flags as a read of those registers in the same
+cycle would.
 
 Frame arming. A nonzero write of ``FRAME_ATOMS`` arms the next frame with that
 length, and a write of 0 disarms. The frame's first accepted atom consumes the arm,
