@@ -94,7 +94,7 @@ Release 1.4: the testbench checks STATUS bits 5 and 6 against the flags, through
        frame = scoreboard.finished[serial];
        for (int g = 0; g < GRIDS; g++) begin
          offsets.push_back(int'(write_cycle - frame.accept_cycles[219 + g]));
-@@ -459,6 +460,94 @@
+@@ -459,6 +460,95 @@
        end
        scoreboard.sat_uncertain = '0;
        check_sticky("after the race sweep");
@@ -184,12 +184,13 @@ Release 1.4: the testbench checks STATUS bits 5 and 6 against the flags, through
 +      if (data !== 32'h11) report_error($sformatf("STATUS reads %h in a core reset with both flags set before it", data));
 +      host_flush();
 +      check_after_core_reset("core reset with both flags set", released, frame_atoms, table_index, table_data);
++      reg_expect(STATUS, 32'hFFFF_FFFF, 32'h00, "idle after a core reset with both flags set");
 +      check_sticky("after a core reset with both flags set");
 +      resume_armer();
      endtask
  
      // out-of-range atoms, frame lengths and arming
-@@ -542,6 +631,7 @@
+@@ -542,6 +632,7 @@
            end else begin
              report_error($sformatf("RANGE_ERRORS clear %0d cycles from an out-of-range atom left %h", offset, data));
            end
@@ -197,7 +198,7 @@ Release 1.4: the testbench checks STATUS bits 5 and 6 against the flags, through
          end
          $display("range: count kept up to offset %0d, cleared from offset %0d", last_counted, first_cleared);
          if (last_counted >= first_cleared) begin
-@@ -556,14 +646,14 @@
+@@ -556,14 +647,14 @@
  
        $display("range: FRAME_ATOMS rewritten during a frame");
        quiesce_host();
@@ -215,7 +216,7 @@ Release 1.4: the testbench checks STATUS bits 5 and 6 against the flags, through
        scoreboard.arm(30);
        reg_write(FRAME_ATOMS, 30);
        scoreboard.arm(17);
-@@ -583,14 +673,14 @@
+@@ -583,14 +674,14 @@
        foreach (atoms[i]) u_atoms.push(atoms[i], 1);
        wait_cycles(400);
        if (u_atoms.outstanding() != 20) report_error("atoms accepted with FRAME_ATOMS disarmed");
@@ -232,7 +233,7 @@ Release 1.4: the testbench checks STATUS bits 5 and 6 against the flags, through
        resume_armer();
        wait_idle();
        reg_expect(FIFO_LEVEL, 32'hFF, 32'h00, "FIFO empty at idle");
-@@ -709,11 +799,11 @@
+@@ -709,11 +800,11 @@
        scoreboard.arm(24'hABCDEF);
        reg_write(FRAME_ATOMS, 32'hFFAB_CDEF);
        reg_expect(FRAME_ATOMS, 32'hFFFF_FFFF, 32'hAB_CDEF, "FRAME_ATOMS");
@@ -246,7 +247,7 @@ Release 1.4: the testbench checks STATUS bits 5 and 6 against the flags, through
        reg_write(TABLE_INDEX, 32'hFFFF_FFA5);
        reg_expect(TABLE_INDEX, 32'hFFFF_FFFF, 32'hA5, "TABLE_INDEX");
        reg_expect(TABLE_INDEX + 3, 32'hFFFF_FFFF, 32'hA5, "TABLE_INDEX with address bits 1:0 set");
-@@ -732,7 +822,7 @@
+@@ -732,7 +823,7 @@
        reg_write(STATUS, 32'hFFFF_FFFF);
        reg_write(ATOM_COUNT, 32'hFFFF_FFFF);
        reg_write(FIFO_LEVEL, 32'hFFFF_FFFF);
@@ -255,7 +256,7 @@ Release 1.4: the testbench checks STATUS bits 5 and 6 against the flags, through
        reg_expect(ATOM_COUNT, 32'hFFFF_FFFF, 0, "ATOM_COUNT after a write");
        reg_expect(FIFO_LEVEL, 32'hFFFF_FFFF, 0, "FIFO_LEVEL after a write");
  
-@@ -781,7 +871,7 @@
+@@ -781,7 +872,7 @@
        end
        reg_expect(FRAME_ATOMS, 32'hFFFF_FFFF, 0, "FRAME_ATOMS after unmapped writes");
        reg_expect(SAT_FLAGS, 32'hFFFF_FFFF, 0, "SAT_FLAGS after unmapped writes");
@@ -264,7 +265,7 @@ Release 1.4: the testbench checks STATUS bits 5 and 6 against the flags, through
        table_check('h3C, "table entry after unmapped writes");
  
        $display("axi: random channel delays");
-@@ -955,7 +1045,7 @@
+@@ -955,7 +1046,7 @@
          end
        end
        reg_expect(TABLE_INDEX, 32'hFFFF_FFFF, table_index ^ 32'h5A, $sformatf("%s: write held over the clear", what));
@@ -273,7 +274,7 @@ Release 1.4: the testbench checks STATUS bits 5 and 6 against the flags, through
      endtask
  
      static task core_reset_in_traffic(string what);
-@@ -1233,8 +1323,8 @@
+@@ -1233,8 +1324,8 @@
  
        first = frame.first_accept_cycle;
        last_pop = frame.last_pop(parity);
