@@ -397,11 +397,30 @@ eco-function: eco-source
 	@echo "eco: bench and coverage of the patched $(TOP)"
 	@signoff run $(ECO_CONFIG) --only lock,design,bench,coverage -j $(ECO_CORES) --out $(BUILD)/eco/function
 
+# Build the patched bench for each mutant of the STATUS summary line and run the saturation test on it.
+ECO_MUTANTS = python3 scripts/eco_mutants.py --design designs/$(TOP)_eco.json --source $(ECO_SRC) --jobs $(ECO_CORES)
+
+eco-mutants: eco-source
+	@echo "eco: mutants of the STATUS summary bits"
+	@$(ECO_MUTANTS) --build $(BUILD)/eco/mutants
+
+# The release 1.3 testbench reads no summary bit, so every mutant must survive it and the check must fail.
+eco-mutants-fault: eco-source
+	@echo "eco: mutants of the STATUS summary bits against the release 1.3 testbench"
+	@mkdir -p $(BUILD)/eco/mutants_fault
+	@{ $(ECO_MUTANTS) --build $(BUILD)/eco/mutants_fault --testbench tb; echo "mutants: exit status $$?"; } 2>&1 \
+	  | tee $(BUILD)/eco/mutants_fault/check.log
+	@! grep -q "^mutants: exit status 0$$" $(BUILD)/eco/mutants_fault/check.log \
+	  || { echo "eco: the mutant check passed the release 1.3 testbench"; exit 1; }
+	@grep -q "^mutants: FAIL, [0-9]* of [0-9]* survived" $(BUILD)/eco/mutants_fault/check.log \
+	  || { echo "eco: the mutant check failed before its verdict"; exit 1; }
+	@echo "eco: the mutant check failed on the release 1.3 testbench"
+
 ci-eco: eco-source
 	@echo "ci: bench of the patched $(TOP)"
 	@signoff run $(ECO_CONFIG) --only lock,design,bench -j $(CI_CORES) --out $(CI_DIR)/signoff/$(TOP)_eco
 
-.PHONY: eco-source eco-function ci-eco
+.PHONY: eco-source eco-function eco-mutants eco-mutants-fault ci-eco
 
 # continuous integration
 # Keep going after a failed step, so that one run reports every failure.
