@@ -302,14 +302,15 @@ $(TOP_HANDOFF_VIEW_DIR)/$(TOP).lef: $(TOP_HANDOFF_VIEW_DIR)/$(TOP)_ss.lib
 # The top's GDS holds the partitions' layouts.
 HANDOFF_DIR = $(BUILD)/handoff
 CORNER_NAMES = ss tt ff
-handoff: finish-top views-partition $(TOP_HANDOFF_VIEW_DIR)/$(TOP).lef \
-  $(foreach corner,$(CORNER_NAMES),$(TOP_HANDOFF_VIEW_DIR)/$(TOP)_$(corner).lib)
+# From release 1.4 the top's views are those of its ECO (section release 1.4 ECO below).
+handoff: finish-eco views-partition $(ECO_VIEW_DIR)/$(TOP).lef \
+  $(foreach corner,$(CORNER_NAMES),$(ECO_VIEW_DIR)/$(TOP)_$(corner).lib)
 	@rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_DIR)/$(TOP) $(HANDOFF_DIR)/$(PART)
-	@cp $(TOP_DIR)/6_final.gds $(HANDOFF_DIR)/$(TOP)/$(TOP).gds
-	@cp $(TOP_DIR)/6_final.v $(HANDOFF_DIR)/$(TOP)/$(TOP).v
-	@cp $(TOP_DIR)/6_final.spef $(HANDOFF_DIR)/$(TOP)/$(TOP).spef
-	@cp $(TOP_HANDOFF_VIEW_DIR)/$(TOP).lef $(TOP_HANDOFF_VIEW_DIR)/$(TOP)_*.lib $(HANDOFF_DIR)/$(TOP)/
+	@cp $(ECO_DIR)/6_final.gds $(HANDOFF_DIR)/$(TOP)/$(TOP).gds
+	@cp $(ECO_DIR)/6_final.v $(HANDOFF_DIR)/$(TOP)/$(TOP).v
+	@cp $(ECO_DIR)/6_final.spef $(HANDOFF_DIR)/$(TOP)/$(TOP).spef
+	@cp $(ECO_VIEW_DIR)/$(TOP).lef $(ECO_VIEW_DIR)/$(TOP)_*.lib $(HANDOFF_DIR)/$(TOP)/
 	@cp constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc $(HANDOFF_DIR)/$(TOP)/
 	@cp $(PART_DIR)/6_final.gds $(HANDOFF_DIR)/$(PART)/$(PART).gds
 	@cp $(PART_DIR)/6_final.v $(HANDOFF_DIR)/$(PART)/$(PART).v
@@ -360,7 +361,42 @@ ECO_SYN_DIR = $(BUILD)/eco/syn
 synth-eco: eco-source
 	@$(MAKE) --no-print-directory synth-top TOP_RTL='$(ECO_TOP_RTL)' SYN_DIR=$(ECO_SYN_DIR)
 
-.PHONY: eco-plan eco-top-status finish-eco synth-eco
+# faults of the ECO's sign-off: each mutant of the slave's changed line, as a patch of the patched copy
+eco-faults: eco-source
+	@python3 scripts/eco_fault_patches.py --slave $(ECO_SRC)/rtl/top/axi_slave.sv --out tests/faults/eco_status \
+	  --toml signoff/$(TOP)_eco.faults.toml
+
+# hand-off views of the ECO's top, as the released top's, one corner a session
+ECO_VIEW_DIR = $(ECO_DIR)/handoff_views
+ECO_VIEW_ENV = $(TOP_HANDOFF_ENV) VIEW_DB=$(ECO_DIR)/6_final.odb VIEW_SPEF=$(ECO_DIR)/6_final.spef VIEW_DIR=$(ECO_VIEW_DIR)
+
+$(ECO_VIEW_DIR)/$(TOP)_%.lib: $(ECO_DIR)/6_final.odb $(TOP_DIR)/abstract.sdc flow/common/views.tcl \
+  $(PART_VIEW_DIR)/$(PART)_%.lib
+	@mkdir -p $(ECO_VIEW_DIR) $(ECO_DIR)/logs
+	@echo "views: $(TOP) ECO $*"
+	@$(ECO_VIEW_ENV) CORNERS=$* $(LAYOUT) -log $(ECO_DIR)/logs/views_out_$*.log flow/common/views.tcl > /dev/null \
+	  || { tail -20 $(ECO_DIR)/logs/views_out_$*.log; exit 1; }
+
+$(ECO_VIEW_DIR)/$(TOP).lef: $(ECO_VIEW_DIR)/$(TOP)_ss.lib
+
+# the ECO's sign-off: the sign-off command on its top, then the own checks and their broken copies on its layout
+# The partition's sign-off stands as run above. The power sources' check stays with the released top, whose grid
+# the ECO keeps.
+ECO_OWN_DIR = $(BUILD)/own_eco
+ECO_XCHECK_FILES = $(addprefix $(ECO_SRC)/,$(PKG) $(sort $(wildcard rtl/lib/*.sv rtl/partition/*.sv rtl/top/*.sv))) \
+  tb/models/fakeram_256x128.sv tb/models/fakeregfile_64x64.sv scripts/clock_gate_cells.v scripts/reset_unknown_tb.sv
+ECO_OWN = TOP_DIR=$(ECO_DIR) OWN_DIR=$(ECO_OWN_DIR) XCHECK_FILES='$(ECO_XCHECK_FILES)' \
+  XCHECK_SLAVE=$(ECO_SRC)/rtl/top/axi_slave.sv
+
+signoff-eco: synth-eco finish-eco
+	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS)
+	@$(MAKE) --no-print-directory own-checks $(ECO_OWN)
+	@$(MAKE) --no-print-directory -k own-levels-fault own-clocks-fault own-flat-fault own-reset-unknown-fault \
+	  own-scan-fault own-scan-input-fault $(ECO_OWN)
+
+.PHONY: signoff-eco
+
+.PHONY: eco-plan eco-top-status finish-eco synth-eco eco-faults
 
 # pictures from DEF
 $(PART_DIR)/$(PART)_placed.png: $(PART_DIR)/3_place.odb flow/common/picture.tcl
@@ -437,30 +473,11 @@ eco-function: eco-source
 	@echo "eco: bench and coverage of the patched $(TOP)"
 	@signoff run $(ECO_CONFIG) --only lock,design,bench,coverage -j $(ECO_CORES) --out $(BUILD)/eco/function
 
-# Build the patched bench for each mutant of the STATUS summary line and run the saturation test on it.
-ECO_MUTANTS = python3 scripts/eco_mutants.py --design designs/$(TOP)_eco.json --source $(ECO_SRC) --jobs $(ECO_CORES)
-
-eco-mutants: eco-source
-	@echo "eco: mutants of the STATUS summary bits"
-	@$(ECO_MUTANTS) --build $(BUILD)/eco/mutants
-
-# The release 1.3 testbench reads no summary bit, so every mutant must survive it and the check must fail.
-eco-mutants-fault: eco-source
-	@echo "eco: mutants of the STATUS summary bits against the release 1.3 testbench"
-	@mkdir -p $(BUILD)/eco/mutants_fault
-	@{ $(ECO_MUTANTS) --build $(BUILD)/eco/mutants_fault --testbench tb; echo "mutants: exit status $$?"; } 2>&1 \
-	  | tee $(BUILD)/eco/mutants_fault/check.log
-	@! grep -q "^mutants: exit status 0$$" $(BUILD)/eco/mutants_fault/check.log \
-	  || { echo "eco: the mutant check passed the release 1.3 testbench"; exit 1; }
-	@grep -q "^mutants: FAIL, [0-9]* of [0-9]* survived" $(BUILD)/eco/mutants_fault/check.log \
-	  || { echo "eco: the mutant check failed before its verdict"; exit 1; }
-	@echo "eco: the mutant check failed on the release 1.3 testbench"
-
 ci-eco: eco-source
 	@echo "ci: bench of the patched $(TOP)"
 	@signoff run $(ECO_CONFIG) --only lock,design,bench -j $(CI_CORES) --out $(CI_DIR)/signoff/$(TOP)_eco
 
-.PHONY: eco-source eco-function eco-mutants eco-mutants-fault ci-eco
+.PHONY: eco-source eco-function ci-eco
 
 # continuous integration
 # Keep going after a failed step, so that one run reports every failure.
@@ -881,6 +898,7 @@ signoff: finish-partition views-partition gds-partition finish-top check-power-s
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS)
 	@$(MAKE) --no-print-directory own-checks
 	@$(MAKE) --no-print-directory own-faults
+	@$(MAKE) --no-print-directory signoff-eco
 
 .PHONY: signoff own-scan-partition own-scan-top own-scan own-reset-unknown own-levels own-clocks own-clocks-ss own-clocks-ff \
   own-flat own-checks
@@ -920,10 +938,12 @@ own-scan-input-fault:
 	  own-scan-partition OWN_PART_NETLIST=$(OWN_FAULT_DIR)/scan_input/$(notdir $(OWN_PART_NETLIST)) OWN_DIR=$(OWN_FAULT_DIR)/scan_input,\
 	  also reaches A of)
 
+XCHECK_SLAVE ?= rtl/top/axi_slave.sv
+
 own-reset-unknown-fault:
-	$(call own_fault,the write response valid left out of reset,reset_unknown,$(BVALID_UNRESET),rtl/top/axi_slave.sv,\
+	$(call own_fault,the write response valid left out of reset,reset_unknown,$(BVALID_UNRESET),$(XCHECK_SLAVE),\
 	  own-reset-unknown XCHECK_DIR=$(OWN_FAULT_DIR)/reset_unknown \
-	  XCHECK_FILES='$(subst rtl/top/axi_slave.sv,$(OWN_FAULT_DIR)/reset_unknown/axi_slave.sv,$(XCHECK_FILES))',\
+	  XCHECK_FILES='$(subst $(XCHECK_SLAVE),$(OWN_FAULT_DIR)/reset_unknown/axi_slave.sv,$(XCHECK_FILES))',\
 	  axi_bvalid is unknown)
 
 own-levels-fault:

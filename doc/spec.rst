@@ -814,6 +814,101 @@ stage checks, extracts and streams. With nothing to fix it says so and only fill
 Its summary (``reports/6_eco.summary.rpt``) gives setup and hold in every scene
 before and after, and the cells added and resized and the nets rerouted.
 
+Changes after sign-off
+======================
+
+A functional change after sign-off is made the way a change after tape-out must
+be. The base layers of the signed-off top stay exactly as they are, and the
+change is wired in the metal layers from the spare cells (section Spare cells).
+The signed-off release keeps its RTL, testbench and scripts, so that make still
+rebuilds its database. A change consists of four parts:
+
+* The RTL and testbench change, as patches in ``eco/`` that ``make eco-source``
+  applies to a copy under ``build/eco/src``.
+* A plan, found in the routed top by ``make eco-plan``
+  (``scripts/eco_status_plan.py``) and committed (``eco/status_summary.plan``).
+  It names the nets that the change reads and cuts, the spare cell that each gate
+  takes (the nearest free one of its type to the drivers of the nets that it
+  joins), the tie-off nets that those pins leave, and the estimated wire.
+* The top's ECO file (``flow/ljpme_spreader/eco_status.tcl``, ``make
+  eco-top-status``). It reads the signed-off routed top, joins the spares' pins
+  to their nets, takes them off their tie-offs, cuts the planned inputs over,
+  routes only the nets that changed, and stops if any cell was added, removed,
+  moved, turned or resized. The fill stays as it is. The finish stage then
+  checks, extracts and streams the result (``make finish-eco``, in
+  ``build/ljpme_spreader_eco``).
+* Its own sign-off configuration (``signoff/ljpme_spreader_eco.toml``). It
+  includes the top's locked limits and has a ``[frozen]`` table that starts from
+  the signed-off routed top and keeps its base layers, ports, pins and their
+  order, outline and clock tree, while the signal routing layers M1 to M7 may
+  change. Its goals on the change's own figures are set from the plan before the
+  run.
+
+``make signoff`` first builds and signs off the released levels. It then checks
+that the committed plan still holds for the routed top, synthesizes the patched
+RTL (the netlist that the change is proved equal to), applies the change, signs
+it off and runs the own checks on the changed layout. The partition's sign-off
+stands for both tops.
+
+Release 1.4: STATUS summary bits
+--------------------------------
+
+A driver polls ``STATUS`` for busy at the end of every frame. Bits 5 and 6 tell
+it in the same read whether the frame is usable (Interface, section Registers).
+The read multiplexer of the AXI slave returns ``{25'd0, range_flag, |sat_flags,
+status}`` for ``STATUS`` in place of ``{27'd0, status}``. The slave already
+receives ``sat_flags`` and ``range_flag`` for their own registers, so no port
+changes, and the bits follow their flags with the same read timing.
+
+In the routed top each bit of the read data register ``axi_rdata`` loads its
+read value through an AO32 enable multiplexer. The read value of bits 5 and 6 is
+0 for ``STATUS``, so the change ORs one term into the value input of each of
+those two multiplexers:
+
+* bit 5: value5 | select & (``sat_flags[0]`` | ... | ``sat_flags[6]``)
+* bit 6: value6 | select & ``range_flag``
+
+Here select is the read multiplexer's decode of ``read_word`` == 0, which the
+plan proves over all 1,024 read words. The flag registers have inverted outputs,
+and the read multiplexer's own inverters give the true ``sat_flags[6]`` and
+``range_flag``.
+
+=========== ======= ======================= ===========================================
+Gate        Type    Spare                   Inputs
+=========== ======= ======================= ===========================================
+sat01       NAND2   ``spare_i19_nand2_0``   ``sat_flags[0]`` and ``[1]``, inverted
+sat23       NAND2   ``spare_i19_nand2_1``   ``sat_flags[2]`` and ``[3]``, inverted
+sat45       NAND2   ``spare_i20_nand2_0``   ``sat_flags[4]`` and ``[5]``, inverted
+none0123    NOR2    ``spare_i19_nor2_0``    sat01, sat23
+none456     NOR2    ``spare_i20_nor2_1``    sat45, ``sat_flags[6]``
+saturated   NAND2   ``spare_i20_nand2_1``   none0123, none456
+read5       AO21    ``spare_i20_ao21_0``    A1 select, A2 saturated, B value5
+read6       AO21    ``spare_i17_ao21_0``    A1 select, A2 ``range_flag``, B value6
+=========== ======= ======================= ===========================================
+
+The outputs of read5 and read6 take the place of value5 and value6 at the B2
+inputs of the two multiplexers. The eight spares come from three islands beside
+the register map, each within 6.2 um of the nets that it joins. Twenty-four nets
+change: the eight new ones, eleven that gain or lose a pin (six flag outputs, the
+true ``sat_flags[6]`` and ``range_flag``, select, value5 and value6), and the
+five tie-off nets that the joined inputs leave. The plan estimates 86.9 um of
+added wire.
+
+The new paths run from the ``core_clk`` flag registers to the ``axi_clk`` read
+data register, a crossing timed over one ``core_clk`` cycle like every other read
+of the core's registers. The read of the flags passes the four spare gates and
+the AO32, and the existing reads of bits 5 and 6 gain the AO21. In the ECO stage
+the worst of these paths met setup with 506.8 ps at SS, on the read of
+``sat_flags[5]`` through ``SAT_FLAGS``, and the shortest, from ``range_flag``,
+met hold with 75.1 ps at FF. Every other path keeps its slack, since no cell
+moves.
+
+The testbench change (``eco/status_summary_tb.patch``) checks bits 5 and 6 of
+``STATUS`` wherever the testbench checks ``SAT_FLAGS`` and ``RANGE_ERRORS``,
+includes them in every expected ``STATUS`` value, and reads ``STATUS`` in the
+cycles of a core reset taken with both flags set. Each mutant of the changed RTL
+line is a fault of the ECO's sign-off configuration, which the bench must catch.
+
 Budgets
 =======
 

@@ -1,7 +1,8 @@
 # Release 1.4: the STATUS summary bits, wired from spare cells in the metal layers of release 1.3's routed top.
 # 'make eco-source' writes the patched RTL and testbench that the design file names; the partition's release 1.3
 # sign-off stands.
-include = ["signoff/ljpme_spreader.limits.toml", "signoff/ljpme_spreader.sources.toml"]
+include = ["signoff/ljpme_spreader.limits.toml", "signoff/ljpme_spreader.sources.toml",
+           "signoff/ljpme_spreader_eco.faults.toml"]
 design = "designs/ljpme_spreader_eco.json"
 related_clocks = [["core_clk", "axi_clk"]]
 
@@ -56,12 +57,12 @@ what = "unread_input"
 names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
 reason = "every register is a full 32-bit word and there is no WSTRB, so the byte offset in address bits 1:0 is ignored"
 
-# Release 1.3's routed top is the start. Only the metal and via layers of the signal routing may change, since the
-# ECO joins spare cells that stand in the base layers already.
+# Release 1.3's routed top is the start. The ECO may use the signal routing layers M1 to M7 and their vias, since it
+# joins spare cells that stand in the base layers already; the supply layers above stay as they are.
 [frozen]
-start = "$start/6_final.odb"
+start = "$start/6_final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7"]
+layers = ["V7", "M8", "V8", "M9", "V9"]
 reason = "release 1.4 adds the STATUS summary bits as a metal-only ECO on the spare cells of release 1.3"
 
 # The ECO's own goals, set from its plan before the run (eco/status_summary.plan): no cell added, removed, moved or

@@ -41,6 +41,7 @@ puts "$stage: [llength $plan] connections in $::env(ECO_PLAN)"
 # A joined input leaves its island's tie-off net, which is routed again without it.
 global_route -start_incremental
 set changed [dict create]
+set left [dict create]
 set created 0
 set untouched {}
 foreach line $plan {
@@ -68,6 +69,7 @@ foreach line $plan {
       error "eco: $inst_name/$pin is on [$old getName], not on a tie-off"
     }
     dict set changed [$old getName] $old
+    dict set left [$old getName] $old
     $iterm disconnect
   } elseif {$action eq "cut"} {
     error "eco: $inst_name/$pin is on no net"
@@ -86,9 +88,11 @@ foreach line $plan {
   }
 }
 
-# unroute the changed nets, so that the router joins their pins afresh
+# unroute the nets that left a pin, whose wire would reach a pin of another net now
+# A net that only gained a pin keeps its wire, and the router adds the branch: unrouted whole, its pins were
+# entered afresh, and the router moved a neighbour's via on a shared cell to make way.
 set unrouted 0
-dict for {name net} $changed {
+dict for {name net} $left {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr unrouted
