@@ -396,7 +396,11 @@ signoff-eco: synth-eco finish-eco
 
 .PHONY: signoff-eco
 
-.PHONY: eco-plan eco-top-status finish-eco synth-eco eco-faults
+# the spares that the ECO leaves, by type
+eco-spares: finish-eco
+	@$(MAKE) --no-print-directory spares-top SPARES_TOP_DEF=$(ECO_DIR)/6_final.def SPARES_DIR=$(ECO_DIR)/spares
+
+.PHONY: eco-plan eco-top-status finish-eco synth-eco eco-faults eco-spares
 
 # pictures from DEF
 $(PART_DIR)/$(PART)_placed.png: $(PART_DIR)/3_place.odb flow/common/picture.tcl

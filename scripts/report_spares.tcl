@@ -35,6 +35,7 @@ proc centre {inst} {
 # collect the spares by island and type
 set islands [dict create]
 set by_type [dict create]
+set used_by_type [dict create]
 set masters [dict create]
 set spare_count 0
 set spare_area 0.0
@@ -52,8 +53,21 @@ foreach inst [$block getInsts] {
   set cell_area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   incr spare_count
   set spare_area [expr {$spare_area + $cell_area}]
-  dict lappend by_type $type [centre $inst]
   dict set masters $type [$master getName]
+
+  # count a gate or flop whose output drives a net as used by a fix, and reach only the free ones
+  set used 0
+  if {$type ni {tiehi tielo}} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set used 1
+      }
+    }
+  }
+  dict incr used_by_type $type $used
+  if {!$used} {
+    dict lappend by_type $type [centre $inst]
+  }
   if {![dict exists $islands $island]} {
     dict set islands $island [dict create cells 0 area 0.0 x [$box xMin] y [$box yMin] types {}]
   }
@@ -86,12 +100,14 @@ lappend lines "Spare cells of $level, from $::env(DEF_FILE)"
 lappend lines ""
 lappend lines [format "%d islands, %d cells, %.2f um2" [dict size $islands] $spare_count $spare_area]
 lappend lines ""
-lappend lines [format "%-6s %-22s %6s %8s" type cell count "per isl."]
+lappend lines [format "%-6s %-22s %6s %8s %6s %6s" type cell count "per isl." used left]
 foreach type $spare_types {
-  set count [expr {[dict exists $by_type $type] ? [llength [dict get $by_type $type]] : 0}]
+  set used [expr {[dict exists $used_by_type $type] ? [dict get $used_by_type $type] : 0}]
+  set left [expr {[dict exists $by_type $type] ? [llength [dict get $by_type $type]] : 0}]
+  set count [expr {$used + $left}]
   set master [expr {[dict exists $masters $type] ? [dict get $masters $type] : "-"}]
-  lappend lines [format "%-6s %-22s %6d %8.2f" $type $master $count \
-    [expr {[dict size $islands] > 0 ? double($count) / [dict size $islands] : 0.0}]]
+  lappend lines [format "%-6s %-22s %6d %8.2f %6d %6d" $type $master $count \
+    [expr {[dict size $islands] > 0 ? double($count) / [dict size $islands] : 0.0}] $used $left]
 }
 
 lappend lines ""
@@ -111,7 +127,7 @@ foreach island [lsort -dictionary [dict keys $islands]] {
 
 # measure each register's Manhattan distance, centre to centre, to the nearest spare of each type
 lappend lines ""
-lappend lines "Distance in um from each register to the nearest spare of each type, max/mean"
+lappend lines "Distance in um from each register to the nearest free spare of each type, max/mean"
 set header [format "%-18s %6s" unit regs]
 foreach type $reach_types {
   append header [format " %11s" $type]
