@@ -385,16 +385,22 @@ $(ECO_VIEW_DIR)/$(TOP).lef: $(ECO_VIEW_DIR)/$(TOP)_ss.lib
 ECO_OWN_DIR = $(BUILD)/own_eco
 ECO_XCHECK_FILES = $(addprefix $(ECO_SRC)/,$(PKG) $(sort $(wildcard rtl/lib/*.sv rtl/partition/*.sv rtl/top/*.sv))) \
   tb/models/fakeram_256x128.sv tb/models/fakeregfile_64x64.sv scripts/clock_gate_cells.v scripts/reset_unknown_tb.sv
-ECO_OWN = TOP_DIR=$(ECO_DIR) OWN_DIR=$(ECO_OWN_DIR) XCHECK_FILES='$(ECO_XCHECK_FILES)' \
+ECO_OWN = TOP_FINAL=$(ECO_DIR)/6_final OWN_DIR=$(ECO_OWN_DIR) XCHECK_FILES='$(ECO_XCHECK_FILES)' \
   XCHECK_SLAVE=$(ECO_SRC)/rtl/top/axi_slave.sv
 
-signoff-eco: synth-eco finish-eco
-	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS)
+own-checks-eco:
 	@$(MAKE) --no-print-directory own-checks $(ECO_OWN)
+
+own-faults-eco:
 	@$(MAKE) --no-print-directory -k own-levels-fault own-clocks-fault own-flat-fault own-reset-unknown-fault \
 	  own-scan-fault own-scan-input-fault $(ECO_OWN)
 
-.PHONY: signoff-eco
+signoff-eco: synth-eco finish-eco
+	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS)
+	@$(MAKE) --no-print-directory own-checks-eco
+	@$(MAKE) --no-print-directory own-faults-eco
+
+.PHONY: signoff-eco own-checks-eco own-faults-eco
 
 # the spares that the ECO leaves, by type
 eco-spares: finish-eco
