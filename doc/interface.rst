@@ -155,8 +155,7 @@ Address      Name             Access  Reset Fields
 ============ ================ ======= ===== ==============================================
 
 Reset: A means that ``axi_rst_n`` clears the register to 0, C that ``core_rst_n``
-does. ``STATUS`` reads 0x11 while the core is in reset or clears its banks, and 0
-after that. Coefficients are 12-bit two's complement (Q1.11).
+does. Coefficients are 12-bit two's complement (Q1.11).
 
 ``STATUS`` fields:
 
@@ -175,6 +174,16 @@ after that. Coefficients are 12-bit two's complement (Q1.11).
 Bits 5 and 6 are read through the same path as ``SAT_FLAGS`` and ``RANGE_ERRORS``,
 so a read of ``STATUS`` shows the flags as a read of those registers in the same
 cycle would.
+
+``STATUS`` in a core reset. From the first rising edge of ``core_clk`` at which
+``core_rst_n`` is low, bits 0 and 4 are high and the other fields go on as
+before, so a read can show both (0x71 when the core is idle with both flags
+set, 0x73 with a frame armed as well). At the fourth such edge the arm, the
+frames and the flags are cleared, and from then on ``STATUS`` reads 0x11 up to
+the 260th rising edge at which ``core_rst_n`` is high, where the bank clear
+ends. From that edge it reads 0 until a frame is armed or a flag sets. An AXI
+reset alone clears only the arm, so the flags and bits 5 and 6 (from release
+1.4) stay as they were.
 
 Frame arming. A nonzero write of ``FRAME_ATOMS`` arms the next frame with that
 length, and a write of 0 disarms. The frame's first accepted atom consumes the arm,
@@ -222,9 +231,16 @@ resource.
        edge that raises the write's B response returns the new value. Between
        the two the order is free.
    * - A ``SAT_FLAGS`` clear against a new saturation event of the same grid.
-     - The flag stays set. Flags of other grids clear as written.
+     - The flag stays set, and so does ``STATUS`` bit 5 (from release 1.4).
+       Flags of other grids clear as written.
+   * - A ``SAT_FLAGS`` clear of some of the set flags.
+     - The flags written as 1 clear and the others stay set. ``STATUS`` bit 5
+       (from release 1.4) stays high while any flag is set.
    * - A ``RANGE_ERRORS`` clear against a new out-of-range atom.
      - The count becomes 1 and the flag stays set.
+   * - A ``RANGE_ERRORS`` write with bit 31 low.
+     - The count and the flag are kept, and ``STATUS`` bit 6 (from release 1.4)
+       stays high while the flag is set.
    * - A ``FRAME_ATOMS`` write against the frame's first atom.
      - A write that reaches the core in the same cycle as the first atom arms
        the following frame, and the atom takes the length armed before it.
@@ -235,7 +251,8 @@ resource.
        including any accepted in those 4 cycles, the grid in flight and the
        frame are lost, and the banks are cleared. A write already taken but not yet acted on is
        answered OKAY without effect in the core. A table write is done in full
-       or not at all. Reads are served throughout.
+       or not at all. Reads are served throughout, and ``STATUS`` reads 0x11
+       from the fourth edge of the reset until the bank clear has ended.
    * - ``axi_rst_n`` against an AXI transfer or a frame.
      - The slave drops its outstanding transfers and its ready and valid outputs
        are low during the reset. The core treats any pending request as absent,
