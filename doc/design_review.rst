@@ -5,7 +5,10 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it and
 had only the requirements and the plan, which gave R1 to R10. A second review
 gave S1 to S4, and a review of the changes of release 1.1 against the
-requirements and the plan gave T1 to T7. Each finding was shown with a failing
+requirements and the plan gave T1 to T7. The change of release 1.4, the STATUS
+summary bits made as a metal-only ECO (specification, section Changes after
+sign-off), was reviewed by one reviewer with only the requirements, the
+interface and the plan of the change, which gave U1 to U6. Each finding was shown with a failing
 case or an argument. The last column names
 the testbench run (``+test=NAME``) or the flow run that covers the finding.
 The fixes of R1 to R4 and S3 are also undone one at a time by the patches in
@@ -199,3 +202,60 @@ cycles apart (S3).
      - none
      - No change.
      - every testbench run; ``reset``, ``stall``, ``workload``
+   * - U1
+     - A script of the project's own that plants each mutant of the changed RTL
+       line and runs the testbench on it copies a check that the sign-off
+       command makes, which the requirements rule out.
+     - serious
+     - The mutants of the changed line (each flag left out of the OR, the OR
+       made an AND, each bit stuck at 0 and at 1, the bits swapped, another bit
+       for the range flag, the bits read in another register) are faults of the
+       ECO's sign-off configuration (``tests/faults/eco_status/``), each of which
+       the testbench must catch.
+     - the ECO sign-off's ``faults`` check
+   * - U2
+     - The plan said that hold improves on every changed path, but the read of
+       ``range_flag`` through the new AO21 is a new path, one gate shorter than
+       the read of a flag through ``SAT_FLAGS``, and had no hold figure.
+     - moderate
+     - The ECO file reports setup and hold of every path through the new read
+       values at SS and FF, and the specification gives them. Sign-off times the
+       new paths with every other.
+     - ``reports/6_eco.summary.rpt`` of the ECO; the ECO sign-off's ``slack``
+       check
+   * - U3
+     - Nothing proved that the base layers stay as they were: the ECO file's own
+       guard runs before the finish stage and did not look at orientation.
+     - moderate
+     - The ECO's sign-off compares its final layout with the released routed top
+       (``[frozen]``: base layers, ports, pins and their order, outline, clock
+       tree and the supply layers). The ECO file's guard checks master, place
+       and orientation of every cell.
+     - the ECO sign-off's ``frozen`` check
+   * - U4
+     - The test read ``STATUS`` once in the middle of a core reset and once after
+       the clear, so a value other than the interface's in the first cycles of
+       the reset, after an AXI reset alone or after both resets, would pass.
+     - moderate
+     - The testbench change reads ``STATUS`` cycle by cycle around a core reset
+       taken with both flags set, after an AXI reset alone and after both, and
+       in the reads that straddle a flag's set and clear.
+     - ``saturation`` (patched testbench)
+   * - U5
+     - The interface listed ``STATUS`` bits 4 to 0 only and says that fields not
+       listed read 0, and the plan said that a software clear clears the bits,
+       which is false after a partial clear of ``SAT_FLAGS``, a clear that meets
+       a new event, or a ``RANGE_ERRORS`` write without bit 31.
+     - moderate
+     - The interface gives bits 5 and 6, the cycles of a core reset in which
+       ``STATUS`` reads 0x11, and the outcomes of those requests in its table of
+       requests that meet.
+     - ``saturation``, ``range`` (patched testbench)
+   * - U6
+     - The plan's timing estimate counted 30 ps for a spare AO21 against 40 ps
+       for a spare gate elsewhere, left out the AO32 and the flag register, and
+       gave no slack.
+     - minor
+     - The specification gives the slack that the ECO's extracted layout
+       measured instead of the estimate.
+     - ``reports/6_eco.summary.rpt`` of the ECO

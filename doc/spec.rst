@@ -834,7 +834,11 @@ rebuilds its database. A change consists of four parts:
   eco-top-status``). It reads the signed-off routed top, joins the spares' pins
   to their nets, takes them off their tie-offs, cuts the planned inputs over,
   routes only the nets that changed, and stops if any cell was added, removed,
-  moved, turned or resized. The fill stays as it is. The finish stage then
+  moved, turned or resized. A net that leaves a pin loses its wire and is routed
+  again, while a net that only gains a pin keeps its wire and gets a branch,
+  since a net routed again whole has its pins entered afresh, and the router then
+  moved a via of a neighbouring net on a shared cell (run record e01). The fill
+  stays as it is. The finish stage then
   checks, extracts and streams the result (``make finish-eco``, in
   ``build/ljpme_spreader_eco``).
 * Its own sign-off configuration (``signoff/ljpme_spreader_eco.toml``). It
@@ -898,9 +902,9 @@ The new paths run from the ``core_clk`` flag registers to the ``axi_clk`` read
 data register, a crossing timed over one ``core_clk`` cycle like every other read
 of the core's registers. The read of the flags passes the four spare gates and
 the AO32, and the existing reads of bits 5 and 6 gain the AO21. In the ECO stage
-the worst of these paths met setup with 506.8 ps at SS, on the read of
+the worst of these paths met setup with 509.1 ps at SS, on the read of
 ``sat_flags[5]`` through ``SAT_FLAGS``, and the shortest, from ``range_flag``,
-met hold with 75.1 ps at FF. Every other path keeps its slack, since no cell
+met hold with 72.9 ps at FF. Every other path keeps its slack, since no cell
 moves.
 
 The testbench change (``eco/status_summary_tb.patch``) checks bits 5 and 6 of

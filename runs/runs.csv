@@ -79,3 +79,5 @@ t14g,ljpme_spreader,final,39.8,0.0,11.4,0,0,4131.3,87.4,t14e with 410 grid outpu
 t14h,ljpme_spreader,final,5.3,0.0,12.3,0,0,4131.1,87.4,release 1.3 top over p22c; spare flops tied; setup sized in the ECO; 25034 cells; sign-off --only
 s17,ljpme_partition,final,22.9,0.0,13.6,,0,5303.5,56.9,release 1.3 rebuild of bd5a8bd from a fresh clone; DEF and GDS equal to s16; whole sign-off with --record; SIGNOFF PASS without the release bars
 s17,ljpme_spreader,final,5.3,0.0,12.3,,0,4131.1,87.4,release 1.3 rebuild of bd5a8bd from a fresh clone; DEF equal to s16; whole sign-off with --record; SIGNOFF PASS without the release bars; block 199.70 mW
+s18,ljpme_partition,final,22.9,0.0,13.6,,0,5303.5,56.9,release 1.3 at 01dee61 from a fresh clone; make signoff RELEASE=1; SIGNOFF PASS with the release bars; record compared
+s18,ljpme_spreader,final,5.3,0.0,12.3,,0,4131.1,87.4,release 1.3 at 01dee61 from a fresh clone; make signoff RELEASE=1; SIGNOFF PASS with the release bars; own checks and their faults pass

@@ -31,3 +31,19 @@ ljpme_spreader,setup_slack_ns,0.005327
 ljpme_spreader,synth_cells,20070
 ljpme_spreader,timed_endpoints,35053
 ljpme_spreader,wire_length_um,315828
+ljpme_spreader_eco,bench_cycles_per_atom,8
+ljpme_spreader_eco,bench_readout_cycles,2048
+ljpme_spreader_eco,bench_spread_done_cycles,31
+ljpme_spreader_eco,cell_area_um2,4131.11
+ljpme_spreader_eco,core_area_um2,144460
+ljpme_spreader_eco,die_area_um2,147818
+ljpme_spreader_eco,excepted_endpoints,64
+ljpme_spreader_eco,exceptions,3
+ljpme_spreader_eco,hold_slack_ns,0.012308
+ljpme_spreader_eco,multicycles,19
+ljpme_spreader_eco,period_ns,1
+ljpme_spreader_eco,power_mw,199.7
+ljpme_spreader_eco,setup_slack_ns,0.005327
+ljpme_spreader_eco,synth_cells,20384
+ljpme_spreader_eco,timed_endpoints,35053
+ljpme_spreader_eco,wire_length_um,315915
