@@ -232,6 +232,17 @@ Hand-off views
 ``SHA256SUMS`` file. Each view is written from the routed database of its level,
 and each Liberty view in a session of its own, for one corner.
 
+From release 1.4 the top's views are those of its ECO (``build/ljpme_spreader_eco``),
+which changes only the ``STATUS`` register: bits 5 and 6 now read the saturation
+and range-error summaries (Interface, section Registers). The ports, pins, outline,
+cells, clock tree and supply grid are those of release 1.3, and so are the port
+budgets and the partition's views. The top's netlist and SPEF differ in the 24
+nets that the ECO rewired, and its Liberty view in the read paths of ``axi_rdata``
+bits 5 and 6. A driver that polls ``STATUS`` at the end of a frame can take bits 5
+and 6 in place of reading ``SAT_FLAGS`` and ``RANGE_ERRORS`` (step 6 of Driving a
+frame), and still reads those two to learn which grid saturated and how many atoms
+were out of range.
+
 ============ ======================================= =================================================
 View         Levels                                  Written from
 ============ ======================================= =================================================
