@@ -75,7 +75,20 @@ layout: flat setup +5.8 ps at SS on the same path from ``atom_valid`` as release
 of the 0.6 ps was not traced), flat hold +33.9 ps at SS and +10.4 ps at FF, every neighbour hold row as in
 release 1.3, core skew 48.8 ps at SS and 48.4 ps at FF, and the scan shift through all 36 chains.
 
-``make eco-spares`` counts 4 NAND2, 2 NOR2 and 2 AO21 of the top's spares used, and 382 left.
+``make eco-spares`` reports the top's spares that the ECO leaves::
+
+  type   cell                    count per isl.   used   left
+  flop   DFFHQNx1_ASAP7_75t_R       26     1.00      0     26
+  nand2  NAND2x1_ASAP7_75t_R        52     2.00      4     48
+  nor2   NOR2x1_ASAP7_75t_R         52     2.00      2     50
+  inv    INVx1_ASAP7_75t_R          52     2.00      0     52
+  ao21   AO21x1_ASAP7_75t_R         26     1.00      2     24
+  oa21   OA21x2_ASAP7_75t_R         26     1.00      0     26
+  xor2   XOR2x2_ASAP7_75t_R         26     1.00      0     26
+  mux2   AO22x1_ASAP7_75t_R         26     1.00      0     26
+  buf    BUFx2_ASAP7_75t_R          26     1.00      0     26
+
+The tie cells stay as they were, with fewer inputs on their nets.
 
 The testbench change was extended after this run by the cycle-exact reads of review finding U4, so its
 faults and bench ran again only in the clean run s19.
