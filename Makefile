@@ -278,6 +278,9 @@ finish-top: $(TOP_DIR)/6_final.odb
 # hand-off views of the routed top, one corner a session, with the routed partition's views of that corner
 # The model's SDC leaves out the driving cells and leaves scan_en free, as the partition's does.
 TOP_HANDOFF_VIEW_DIR = $(TOP_DIR)/handoff_views
+# The release 1.4 ECO's top has a folder of its own; make reads these names in the hand-off's prerequisites.
+ECO_DIR = $(BUILD)/$(TOP)_eco
+ECO_VIEW_DIR = $(ECO_DIR)/handoff_views
 TOP_HANDOFF_ENV = $(TOP_ENV) LIB_FILES= \
   LIB_FILES_SS='$(SS_LIBS) $(SRAM_LIB) $(REGFILE_LIB) $(PART_VIEW_DIR)/$(PART)_ss.lib' \
   LIB_FILES_TT='$(TT_LIBS) $(SRAM_LIB) $(REGFILE_LIB) $(PART_VIEW_DIR)/$(PART)_tt.lib' \
@@ -326,7 +329,6 @@ handoff: finish-eco views-partition $(ECO_VIEW_DIR)/$(TOP).lef \
 # release 1.4 ECO: the STATUS summary bits, wired from the routed top's spare cells
 # The plan is found in release 1.3's routed top and committed; 'make eco-plan' writes it again, and the ECO stops if
 # the top it starts from gives another plan. The ECO's top has a folder of its own, so release 1.3's stays as built.
-ECO_DIR = $(BUILD)/$(TOP)_eco
 ECO_PLAN = eco/status_summary.plan
 ECO_PLAN_LIBS = $(foreach vt,$(VT_NAMES),$(foreach group,AO OA SIMPLE,$(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz) \
   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
@@ -367,7 +369,6 @@ eco-faults: eco-source
 	  --toml signoff/$(TOP)_eco.faults.toml
 
 # hand-off views of the ECO's top, as the released top's, one corner a session
-ECO_VIEW_DIR = $(ECO_DIR)/handoff_views
 ECO_VIEW_ENV = $(TOP_HANDOFF_ENV) VIEW_DB=$(ECO_DIR)/6_final.odb VIEW_SPEF=$(ECO_DIR)/6_final.spef VIEW_DIR=$(ECO_VIEW_DIR)
 
 $(ECO_VIEW_DIR)/$(TOP)_%.lib: $(ECO_DIR)/6_final.odb $(TOP_DIR)/abstract.sdc flow/common/views.tcl \
