@@ -61,6 +61,8 @@ Open, or listed as weak:
 - The README picture is release 1.3's top, whose base layers the ECO keeps. The ECO's new wires are not drawn.
 - The items carried from release 1.3 below stand.
 
+`signoff/pending` is empty.
+
 ## Release 1.3
 
 Release 1.3 is the design at the layouts p22c and t14h, at the locked outline, with spare cells in the base layers of both levels and an ECO stage in each level's flow. Its candidate is commit `bd5a8bd`, whose figures come from run s16. A fresh clone rebuilt its layouts equal and wrote its hand-off views, and whole sign-off runs of both levels there passed and renewed the record (run record s17). The RTL is that of release 1.1. The flow and the sign-off goals changed (run records p22, t14 and s16).
