@@ -55,7 +55,8 @@ Closed:
 
 Open, or listed as weak:
 - `make handoff` stopped in the clean run at a prerequisite that make read before the ECO's folder was named. The fix (`be207fb`) changes only the order of two names in the Makefile, and the views were written by that commit in the same clone, so the hand-off is not of the signed-off commit itself (run record s19).
-- The checks of the testbench change added for finding U4 were each seen to fail on two broken RTL copies (bit 6 tied low, the summary one cycle late), but the checks after an AXI reset alone, after both resets, in the race sweep's clear and after a partial clear were not each shown to fail alone.
+- The checks that the testbench change added for finding U4 were run against two broken RTL copies (bit 6 tied low, the summary one cycle late), and the cycle-exact reads and the reset reads failed on them, but the checks after an AXI reset alone, after both resets, in the race sweep's clear and after a partial clear were not each shown to fail alone.
+- The extra reads of the patched testbench shift the host's timing, so its random runs drive other traffic than release 1.3's. The patched RTL synthesizes to 20,384 cells against 20,070, which is synthesis restructuring other logic. That netlist serves only as the ECO's equivalence reference.
 - Flat setup at SS fell from +6.4 ps to +5.8 ps on release 1.3's worst path from `atom_valid`, which the ECO did not touch. The cause was not traced.
 - The testbench's cycle-exact reads around the flags' edges use read timings taken from a simulation, so a change of the design's latencies makes the bench stop with a testbench fault rather than adjust.
 - The README picture is release 1.3's top, whose base layers the ECO keeps. The ECO's new wires are not drawn.
