@@ -7,6 +7,11 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 include tools/tools.mk
 
+# speed grade: the core clock in MHz, 1100 or 1000, which the functional constraints read
+# The layout is built and closed at 1100. Sign-off times the same layout at both grades.
+GRADE_MHZ ?= 1100
+export GRADE_MHZ
+
 PART = ljpme_partition
 TOP = ljpme_spreader
 SYN_DIR = $(BUILD)/syn
@@ -70,7 +75,7 @@ FLOW_COMMON = $(sort $(filter-out flow/common/picture.tcl flow/common/routed_pic
 # with scan_en held low (run p21d), the partition crowded the edge above its SRAM row and lost setup in every repair
 # round of global routing. The layout's repair holds scan_en low in the functional mode, as sign-off does.
 PART_SYN_SDC = $(SYN_DIR)/$(PART)/synth.sdc
-PART_SYN_ENV = DESIGN_NAME=$(PART) SLVT_PRICE=$(SLVT_PRICE) SYNTH_DIR=$(SYN_DIR)/$(PART) RTL_FILES='$(PART_RTL)' BLACKBOXES= \
+PART_SYN_ENV = DESIGN_NAME=$(PART) GRADE_MHZ=$(GRADE_MHZ) SLVT_PRICE=$(SLVT_PRICE) SYNTH_DIR=$(SYN_DIR)/$(PART) RTL_FILES='$(PART_RTL)' BLACKBOXES= \
   SDC_FILE=$(PART_SYN_SDC) SDC_READ_DIR=$(SDC_READ_DIR) LIB_FILES='$(SS_LIBS) $(SRAM_LIB)' \
   ADDITIONAL_LEFS='$(SRAM_LEF)'
 
@@ -89,7 +94,7 @@ $(PART_NETLIST): $(SYN_DIR)/$(PART)/inputs.sha
 synth-partition: $(PART_NETLIST)
 
 # top synthesis, with the partition as a black box
-TOP_SYN_ENV = DESIGN_NAME=$(TOP) SLVT_PRICE=$(SLVT_PRICE) SYNTH_DIR=$(SYN_DIR)/$(TOP) RTL_FILES='$(TOP_RTL)' \
+TOP_SYN_ENV = DESIGN_NAME=$(TOP) GRADE_MHZ=$(GRADE_MHZ) SLVT_PRICE=$(SLVT_PRICE) SYNTH_DIR=$(SYN_DIR)/$(TOP) RTL_FILES='$(TOP_RTL)' \
   BLACKBOXES=$(PART) SDC_FILE=$(TOP_SDC) SDC_READ_DIR=$(SDC_READ_DIR) LIB_FILES='$(SS_LIBS) $(SRAM_LIB) $(REGFILE_LIB)' \
   ADDITIONAL_LEFS='$(SRAM_LEF) $(REGFILE_LEF)'
 
@@ -104,7 +109,7 @@ $(TOP_NETLIST): $(SYN_DIR)/$(TOP)/inputs.sha
 synth-top: $(TOP_NETLIST)
 
 # partition layout
-PART_ENV = DESIGN_NAME=$(PART) NETLIST=$(PART_NETLIST) SDC_FILE=$(PART_SDC) \
+PART_ENV = DESIGN_NAME=$(PART) GRADE_MHZ=$(GRADE_MHZ) NETLIST=$(PART_NETLIST) SDC_FILE=$(PART_SDC) \
   LIB_FILES='$(SS_LIBS) $(SRAM_LIB)' ADDITIONAL_LEFS='$(SRAM_LEF)' \
   RESULTS_DIR=$(PART_DIR) REPORTS_DIR=$(PART_DIR)/reports
 
@@ -204,7 +209,7 @@ $(PART_LEF): $(PART_LIB_SS)
 abstract-partition: $(PART_LEF) $(PART_LIB_SS)
 
 # top layout, with the partitions as abstracts
-TOP_ENV = DESIGN_NAME=$(TOP) NETLIST=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) \
+TOP_ENV = DESIGN_NAME=$(TOP) GRADE_MHZ=$(GRADE_MHZ) NETLIST=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) \
   LIB_FILES='$(SS_LIBS) $(SRAM_LIB) $(REGFILE_LIB) $(PART_LIB_SS)' ADDITIONAL_LEFS='$(SRAM_LEF) $(REGFILE_LEF) $(PART_LEF)' \
   RESULTS_DIR=$(TOP_DIR) REPORTS_DIR=$(TOP_DIR)/reports
 
@@ -278,9 +283,6 @@ finish-top: $(TOP_DIR)/6_final.odb
 # hand-off views of the routed top, one corner a session, with the routed partition's views of that corner
 # The model's SDC leaves out the driving cells and leaves scan_en free, as the partition's does.
 TOP_HANDOFF_VIEW_DIR = $(TOP_DIR)/handoff_views
-# The release 1.4 ECO's top has a folder of its own; make reads these names in the hand-off's prerequisites.
-ECO_DIR = $(BUILD)/$(TOP)_eco
-ECO_VIEW_DIR = $(ECO_DIR)/handoff_views
 TOP_HANDOFF_ENV = $(TOP_ENV) LIB_FILES= \
   LIB_FILES_SS='$(SS_LIBS) $(SRAM_LIB) $(REGFILE_LIB) $(PART_VIEW_DIR)/$(PART)_ss.lib' \
   LIB_FILES_TT='$(TT_LIBS) $(SRAM_LIB) $(REGFILE_LIB) $(PART_VIEW_DIR)/$(PART)_tt.lib' \
@@ -305,109 +307,34 @@ $(TOP_HANDOFF_VIEW_DIR)/$(TOP).lef: $(TOP_HANDOFF_VIEW_DIR)/$(TOP)_ss.lib
 # The top's GDS holds the partitions' layouts.
 HANDOFF_DIR = $(BUILD)/handoff
 CORNER_NAMES = ss tt ff
-# From release 1.4 the top's views are those of its ECO (section release 1.4 ECO below).
-handoff: finish-eco views-partition $(ECO_VIEW_DIR)/$(TOP).lef \
-  $(foreach corner,$(CORNER_NAMES),$(ECO_VIEW_DIR)/$(TOP)_$(corner).lib)
+# Write the functional SDC of each grade with its grade set, beside the shift SDC that both grades share.
+GRADES = 1100 1000
+define grade_sdcs
+for grade in $(GRADES); do \
+	  sed -E "s/^set grade_mhz .*/set grade_mhz $$grade/" constraints/$(1).func.sdc > $(HANDOFF_DIR)/$(1)/$(1).func_$$grade.sdc; \
+	  grep -q "^set grade_mhz $$grade$$" $(HANDOFF_DIR)/$(1)/$(1).func_$$grade.sdc || { echo "handoff: no grade in $(1).func.sdc"; exit 1; }; \
+	done; cp constraints/$(1).shift.sdc $(HANDOFF_DIR)/$(1)/
+endef
+
+handoff: finish-top views-partition $(TOP_HANDOFF_VIEW_DIR)/$(TOP).lef \
+  $(foreach corner,$(CORNER_NAMES),$(TOP_HANDOFF_VIEW_DIR)/$(TOP)_$(corner).lib)
 	@rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_DIR)/$(TOP) $(HANDOFF_DIR)/$(PART)
-	@cp $(ECO_DIR)/6_final.gds $(HANDOFF_DIR)/$(TOP)/$(TOP).gds
-	@cp $(ECO_DIR)/6_final.v $(HANDOFF_DIR)/$(TOP)/$(TOP).v
-	@cp $(ECO_DIR)/6_final.spef $(HANDOFF_DIR)/$(TOP)/$(TOP).spef
-	@cp $(ECO_VIEW_DIR)/$(TOP).lef $(ECO_VIEW_DIR)/$(TOP)_*.lib $(HANDOFF_DIR)/$(TOP)/
-	@cp constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc $(HANDOFF_DIR)/$(TOP)/
+	@cp $(TOP_DIR)/6_final.gds $(HANDOFF_DIR)/$(TOP)/$(TOP).gds
+	@cp $(TOP_DIR)/6_final.v $(HANDOFF_DIR)/$(TOP)/$(TOP).v
+	@cp $(TOP_DIR)/6_final.spef $(HANDOFF_DIR)/$(TOP)/$(TOP).spef
+	@cp $(TOP_HANDOFF_VIEW_DIR)/$(TOP).lef $(TOP_HANDOFF_VIEW_DIR)/$(TOP)_*.lib $(HANDOFF_DIR)/$(TOP)/
+	@$(call grade_sdcs,$(TOP))
 	@cp $(PART_DIR)/6_final.gds $(HANDOFF_DIR)/$(PART)/$(PART).gds
 	@cp $(PART_DIR)/6_final.v $(HANDOFF_DIR)/$(PART)/$(PART).v
 	@cp $(PART_DIR)/6_final.spef $(HANDOFF_DIR)/$(PART)/$(PART).spef
 	@cp $(PART_VIEW_DIR)/$(PART).lef $(PART_VIEW_DIR)/$(PART)_*.lib $(HANDOFF_DIR)/$(PART)/
-	@cp constraints/$(PART).func.sdc constraints/$(PART).shift.sdc $(HANDOFF_DIR)/$(PART)/
+	@$(call grade_sdcs,$(PART))
 	@cp flow/$(TOP)/htree.tcl $(HANDOFF_DIR)/$(TOP)/
 	@cd $(HANDOFF_DIR) && find . -type f -not -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	@echo "handoff: $(HANDOFF_DIR)"; cat $(HANDOFF_DIR)/SHA256SUMS
 
 .PHONY: handoff
-
-# release 1.4 ECO: the STATUS summary bits, wired from the routed top's spare cells
-# The plan is found in release 1.3's routed top and committed; 'make eco-plan' writes it again, and the ECO stops if
-# the top it starts from gives another plan. The ECO's top has a folder of its own, so release 1.3's stays as built.
-ECO_PLAN = eco/status_summary.plan
-ECO_PLAN_LIBS = $(foreach vt,$(VT_NAMES),$(foreach group,AO OA SIMPLE,$(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz) \
-  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
-ECO_PLAN_RUN = python3 scripts/eco_status_plan.py --def $(TOP_DIR)/6_final.def --liberty $(ECO_PLAN_LIBS)
-ECO_ENV = $(TOP_CORNER_ENV) RESULTS_DIR=$(ECO_DIR) REPORTS_DIR=$(ECO_DIR)/reports START_DB=$(TOP_DIR)/6_final.odb \
-  ECO_PLAN=$(ECO_PLAN)
-
-eco-plan: $(TOP_DIR)/6_final.odb
-	@$(ECO_PLAN_RUN) --plan $(ECO_PLAN)
-
-$(ECO_DIR)/plan.txt: $(TOP_DIR)/6_final.odb $(ECO_PLAN) scripts/eco_status_plan.py
-	@mkdir -p $(ECO_DIR)
-	@$(ECO_PLAN_RUN) --plan $@.new > $(ECO_DIR)/plan.log || { cat $(ECO_DIR)/plan.log; exit 1; }
-	@grep -v "^# Generated" $@.new > $@.found; grep -v "^# Generated" $(ECO_PLAN) > $@.committed
-	@cmp -s $@.found $@.committed \
-	  || { echo "eco: the routed top gives another plan than $(ECO_PLAN)"; diff $@.found $@.committed | head; exit 1; }
-	@mv $@.new $@
-	@echo "eco: $(ECO_PLAN) holds for $(TOP_DIR)/6_final.def"
-
-$(ECO_DIR)/bumps.csv: $(TOP_DIR)/6_final.odb
-	@mkdir -p $(ECO_DIR)
-	@cp $(TOP_DIR)/bumps.csv $@
-
-$(eval $(call layout_stage,$(ECO_DIR),$(TOP),6_eco,$(ECO_DIR)/plan.txt $(TOP_DIR)/6_final.odb $(TOP_LATE_INPUTS),eco_status,ECO_ENV))
-$(eval $(call layout_stage,$(ECO_DIR),$(TOP),6_final,$(ECO_DIR)/6_eco.odb $(ECO_DIR)/bumps.csv $(TOP_LATE_INPUTS) flow/common/merge_gds.py,finish,ECO_ENV))
-
-eco-top-status: $(ECO_DIR)/6_eco.odb
-finish-eco: $(ECO_DIR)/6_final.odb
-
-# synthesis of the patched RTL, which the ECO's netlist is proved equal to
-ECO_SYN_DIR = $(BUILD)/eco/syn
-synth-eco: eco-source
-	@$(MAKE) --no-print-directory synth-top TOP_RTL='$(ECO_TOP_RTL)' SYN_DIR=$(ECO_SYN_DIR)
-
-# faults of the ECO's sign-off: each mutant of the slave's changed line, as a patch of the patched copy
-eco-faults: eco-source
-	@python3 scripts/eco_fault_patches.py --slave $(ECO_SRC)/rtl/top/axi_slave.sv --out tests/faults/eco_status \
-	  --toml signoff/$(TOP)_eco.faults.toml
-
-# hand-off views of the ECO's top, as the released top's, one corner a session
-ECO_VIEW_ENV = $(TOP_HANDOFF_ENV) VIEW_DB=$(ECO_DIR)/6_final.odb VIEW_SPEF=$(ECO_DIR)/6_final.spef VIEW_DIR=$(ECO_VIEW_DIR)
-
-$(ECO_VIEW_DIR)/$(TOP)_%.lib: $(ECO_DIR)/6_final.odb $(TOP_DIR)/abstract.sdc flow/common/views.tcl \
-  $(PART_VIEW_DIR)/$(PART)_%.lib
-	@mkdir -p $(ECO_VIEW_DIR) $(ECO_DIR)/logs
-	@echo "views: $(TOP) ECO $*"
-	@$(ECO_VIEW_ENV) CORNERS=$* $(LAYOUT) -log $(ECO_DIR)/logs/views_out_$*.log flow/common/views.tcl > /dev/null \
-	  || { tail -20 $(ECO_DIR)/logs/views_out_$*.log; exit 1; }
-
-$(ECO_VIEW_DIR)/$(TOP).lef: $(ECO_VIEW_DIR)/$(TOP)_ss.lib
-
-# the ECO's sign-off: the sign-off command on its top, then the own checks and their broken copies on its layout
-# The partition's sign-off stands as run above. The power sources' check stays with the released top, whose grid
-# the ECO keeps.
-ECO_OWN_DIR = $(BUILD)/own_eco
-ECO_XCHECK_FILES = $(addprefix $(ECO_SRC)/,$(PKG) $(sort $(wildcard rtl/lib/*.sv rtl/partition/*.sv rtl/top/*.sv))) \
-  tb/models/fakeram_256x128.sv tb/models/fakeregfile_64x64.sv scripts/clock_gate_cells.v scripts/reset_unknown_tb.sv
-ECO_OWN = TOP_FINAL=$(ECO_DIR)/6_final OWN_DIR=$(ECO_OWN_DIR) XCHECK_FILES='$(ECO_XCHECK_FILES)' \
-  XCHECK_SLAVE=$(ECO_SRC)/rtl/top/axi_slave.sv
-
-own-checks-eco:
-	@$(MAKE) --no-print-directory own-checks $(ECO_OWN)
-
-own-faults-eco:
-	@$(MAKE) --no-print-directory -k own-levels-fault own-clocks-fault own-flat-fault own-reset-unknown-fault \
-	  own-scan-fault own-scan-input-fault $(ECO_OWN)
-
-signoff-eco: synth-eco finish-eco
-	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS)
-	@$(MAKE) --no-print-directory own-checks-eco
-	@$(MAKE) --no-print-directory own-faults-eco
-
-.PHONY: signoff-eco own-checks-eco own-faults-eco
-
-# the spares that the ECO leaves, by type
-eco-spares: finish-eco
-	@$(MAKE) --no-print-directory spares-top SPARES_TOP_DEF=$(ECO_DIR)/6_final.def SPARES_DIR=$(ECO_DIR)/spares
-
-.PHONY: eco-plan eco-top-status finish-eco synth-eco eco-faults eco-spares
 
 # pictures from DEF
 $(PART_DIR)/$(PART)_placed.png: $(PART_DIR)/3_place.odb flow/common/picture.tcl
@@ -448,47 +375,11 @@ doc/layout.png: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.gds $(PART_DIR)/6_fina
 
 readme-picture: doc/layout.png
 
-# release 1.4 ECO: patched RTL and testbench
-# Release 1.3's rtl/ and tb/ stay as they are, and the STATUS summary bits live as patches applied to a copy.
-# designs/$(TOP)_eco.json names the copy's files under build/eco/src, so keep BUILD at build for the checks.
-ECO_SRC = $(BUILD)/eco/src
-ECO_PATCHES = eco/status_summary_rtl.patch eco/status_summary_tb.patch
-ECO_INPUTS = $(sort $(shell find rtl tb -type f))
-ECO_TOP_RTL = $(addprefix $(ECO_SRC)/,$(PKG) $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/top/*.sv)) \
-  rtl/partition/ljpme_partition.sv)
-ECO_CONFIG = signoff/$(TOP)_eco.toml
-ECO_CORES = 4
+# faults of the top's sign-off: each mutant of the slave's STATUS summary bits, as a patch of rtl/
+status-faults:
+	@python3 scripts/status_fault_patches.py --out tests/faults/status_summary --toml signoff/$(TOP).faults.toml
 
-$(BUILD)/eco/source.sha: FORCE
-	$(call stamp,$(ECO_INPUTS) $(ECO_PATCHES),$(ECO_SRC))
-
-# Apply each patch exactly, with no fuzz and no offset, so that a patch made for other sources fails.
-$(ECO_SRC)/patched: $(BUILD)/eco/source.sha
-	@echo "eco: copy of rtl/ and tb/ with $(notdir $(ECO_PATCHES))"
-	@rm -rf $(ECO_SRC)
-	@mkdir -p $(ECO_SRC)
-	@cp -r rtl tb $(ECO_SRC)/
-	@for patch in $(ECO_PATCHES); do \
-	  patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) -i $(CURDIR)/$$patch > $(BUILD)/eco/patch.log 2>&1 \
-	    && ! grep -q "^Hunk" $(BUILD)/eco/patch.log \
-	    || { echo "eco: $$patch does not apply cleanly"; cat $(BUILD)/eco/patch.log; exit 1; }; \
-	  grep "^patching" $(BUILD)/eco/patch.log; \
-	done
-	@touch $@
-
-eco-source: $(ECO_SRC)/patched
-
-# bench and coverage of the patched copy
-# Sign-off uses every core the process may run on unless -j is given.
-eco-function: eco-source
-	@echo "eco: bench and coverage of the patched $(TOP)"
-	@signoff run $(ECO_CONFIG) --only lock,design,bench,coverage -j $(ECO_CORES) --out $(BUILD)/eco/function
-
-ci-eco: eco-source
-	@echo "ci: bench of the patched $(TOP)"
-	@signoff run $(ECO_CONFIG) --only lock,design,bench -j $(CI_CORES) --out $(CI_DIR)/signoff/$(TOP)_eco
-
-.PHONY: eco-source eco-function ci-eco
+.PHONY: status-faults
 
 # continuous integration
 # Keep going after a failed step, so that one run reports every failure.
@@ -497,7 +388,7 @@ CI_CORES = 8
 
 ci:
 	@$(MAKE) --no-print-directory -k ci-function ci-model ci-flow eq-partition ci-early ci-targets ci-targets-fault \
-	  ci-check-faults ci-eco
+	  ci-check-faults
 
 # bench, coverage (from the RTL freeze) and mutants of both levels
 # The partition is tested where it stands, by the top's bench, whose runs its mutant check repeats unchanged first.
@@ -515,12 +406,12 @@ ci-model:
 ci-flow: place-partition
 	@cat $(PART_DIR)/reports/3_place.summary.rpt
 
-# early sign-off: the partition as placed, the top as synthesized
+# early sign-off at 1.1 GHz: the partition as placed, the top as synthesized
 ci-early: place-partition synth-top
 	@echo "ci: early sign-off of $(PART)"
-	@signoff run signoff/$(PART).toml --early $(PART_DIR)/3_place.def -j $(CI_CORES) --out $(CI_DIR)/early/$(PART)
+	@signoff run signoff/$(PART)_1100.toml --early $(PART_DIR)/3_place.def -j $(CI_CORES) --out $(CI_DIR)/early/$(PART)_1100
 	@echo "ci: early sign-off of $(TOP)"
-	@signoff run signoff/$(TOP).toml --early $(TOP_NETLIST) -j $(CI_CORES) --out $(CI_DIR)/early/$(TOP)
+	@signoff run signoff/$(TOP)_1100.toml --early $(TOP_NETLIST) -j $(CI_CORES) --out $(CI_DIR)/early/$(TOP)_1100
 
 # floorplan, scan and spare cell targets of the placed partition
 # Point TARGETS_DEF at a copy of a placed DEF to check it without the layout stages.
@@ -682,7 +573,9 @@ print-%:
 
 # own checks on the built levels, beyond those of sign-off
 # They read whatever each level has built and never start a layout stage, so a missing input fails the check.
-OWN_DIR = $(BUILD)/own
+# OWN_GRADE_MHZ picks the grade that the flat sessions time, and never changes a layout stage's settings.
+OWN_GRADE_MHZ ?= $(GRADE_MHZ)
+OWN_DIR = $(BUILD)/own/$(OWN_GRADE_MHZ)
 PART_FINAL = $(PART_DIR)/6_final
 TOP_FINAL = $(TOP_DIR)/6_final
 OWN_TOP_NETLIST ?= $(TOP_FINAL).v
@@ -732,7 +625,7 @@ own-levels:
 # clock figures and timing of the top flattened with its blocks, from the extracted parasitics, one corner a session
 FLAT_DIR = $(OWN_DIR)/flat
 SIDES_FILE = $(FLAT_DIR)/sides.txt
-FLAT_ENV = TECH_LEF=$(TECH_LEF) SC_LEF='$(SC_LEF)' ADDITIONAL_LEFS='$(SRAM_LEF) $(REGFILE_LEF)' TOP_NAME=$(TOP) \
+FLAT_ENV = GRADE_MHZ=$(OWN_GRADE_MHZ) TECH_LEF=$(TECH_LEF) SC_LEF='$(SC_LEF)' ADDITIONAL_LEFS='$(SRAM_LEF) $(REGFILE_LEF)' TOP_NAME=$(TOP) \
   PARTITION_MASTER=$(PART) TOP_NETLIST=$(OWN_TOP_NETLIST) PART_NETLIST=$(OWN_PART_NETLIST) TOP_SPEF=$(TOP_FINAL).spef \
   PART_SPEF=$(PART_FINAL).spef SIDES_FILE=$(SIDES_FILE)
 FLAT_LIBS_ss = $(SS_LIBS) $(SRAM_LIB) $(REGFILE_LIB)
@@ -905,11 +798,16 @@ check-power-sources: $(TOP_DIR)/sources.toml
 SIGNOFF_CORES = 8
 SIGNOFF_FLAGS = -j $(SIGNOFF_CORES) $(if $(filter 1,$(RELEASE)),--release)
 signoff: finish-partition views-partition gds-partition finish-top check-power-sources
+	signoff run signoff/$(PART)_1100.toml $(SIGNOFF_FLAGS)
 	signoff run signoff/$(PART).toml $(SIGNOFF_FLAGS)
+	signoff run signoff/$(TOP)_1100.toml $(SIGNOFF_FLAGS)
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS)
-	@$(MAKE) --no-print-directory own-checks
-	@$(MAKE) --no-print-directory own-faults
-	@$(MAKE) --no-print-directory signoff-eco
+	@for grade in 1100 1000; do \
+	  echo "own: checks at $$grade MHz"; \
+	  $(MAKE) --no-print-directory own-checks OWN_GRADE_MHZ=$$grade || exit 1; \
+	  $(MAKE) --no-print-directory own-faults OWN_GRADE_MHZ=$$grade || exit 1; \
+	done
+	@$(MAKE) --no-print-directory spares
 
 .PHONY: signoff own-scan-partition own-scan-top own-scan own-reset-unknown own-levels own-clocks own-clocks-ss own-clocks-ff \
   own-flat own-checks

@@ -1,9 +1,15 @@
 # Spreader timing, functional mode
 
+# Grade
+# GRADE_MHZ selects the speed grade, 1100 (909 ps) by default or 1000 (1 ns). The port budgets below are the
+# neighbors' and stay in ps at both grades.
+set grade_mhz [expr {[info exists ::env(GRADE_MHZ)] ? $::env(GRADE_MHZ) : 1100}]
+set core_period [expr {round(1.0e6 / $grade_mhz)}]
+
 # Clocks
 # axi_clk rises with every other core_clk edge, so crossings between them are timed as single-cycle paths.
-create_clock -name core_clk -period 1000 [get_ports core_clk]
-create_clock -name axi_clk -period 2000 [get_ports axi_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name axi_clk -period [expr {2 * $core_period}] [get_ports axi_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
@@ -64,8 +70,8 @@ set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 
 # Scan inputs of the partitions
 # Each partition scan input reaches only the scan input of its chain's first flop, which the own scan check
-# proves on the routed partition, and scan_en at 0 never selects that input here. These paths therefore get the
-# ten cycles of the shift mode, which times them at the test rate.
+# proves on the routed partition, and scan_en at 0 never selects that input here. These paths therefore get ten
+# core cycles, no more than the 10 ns of the shift mode, which times them at the test rate.
 # The paths are named through the pins, which holds both where the partition is an abstract (the pins end the
 # paths) and where it is read as a netlist (the pins are the module's, and the paths end at the first flops).
 set scan_pins [get_pins {u_part_*/scan_in[*]}]

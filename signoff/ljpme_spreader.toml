@@ -1,29 +1,12 @@
 # The bump array feeds the drop analysis: the power grid stage writes it (make power-sources).
-include = ["signoff/ljpme_spreader.limits.toml", "signoff/ljpme_spreader.sources.toml"]
-design = "designs/ljpme_spreader.json"
-related_clocks = [["core_clk", "axi_clk"]]
+include = ["signoff/ljpme_spreader.limits.toml", "signoff/ljpme_spreader.sources.toml", "signoff/ljpme_spreader.common.toml",
+           "signoff/ljpme_spreader.faults.toml"]
 
-[vars]
-partition = "build/ljpme_partition"
-top = "build/ljpme_spreader"
-synth = "build/syn/ljpme_spreader"
-
-[files]
-synth = "$synth/ljpme_spreader.v"
-def = "$top/6_final.def"
-gds = "$top/6_final.gds"
-
-[[macro]]
-name = "fakeram_256x128"
-model = ["tb/models/fakeram_256x128.sv"]
-
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["tb/models/fakeregfile_64x64.sv"]
-
-# The routed partition's abstract, GDS and timing views, each corner written in a session of its own.
+# The routed partition's abstract, GDS and timing views, each corner written in a session of its own, and the
+# partition's sign-off run at this grade, whose power the block and the drop analysis count.
 [[macro]]
 name = "ljpme_partition"
+report = "build/signoff/ljpme_partition/report.json"
 lef = "$partition/views/ljpme_partition.lef"
 gds = "$partition/6_final.gds"
 lib = { slow = "$partition/views/ljpme_partition_ss.lib", typical = "$partition/views/ljpme_partition_tt.lib", fast = "$partition/views/ljpme_partition_ff.lib" }
@@ -31,70 +14,26 @@ lib = { slow = "$partition/views/ljpme_partition_ss.lib", typical = "$partition/
 [[mode]]
 name = "func"
 sdc = ["constraints/ljpme_spreader.func.sdc"]
+vars = { GRADE_MHZ = "1000" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/ljpme_spreader.shift.sdc"]
+vars = { GRADE_MHZ = "1000" }
 
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the RTL ties the scan outputs low, and the layout swaps in scan flops and stitches the chains after placement"
-
-# Each fault removes the fix of one review finding, and must fail the bench.
-[[fault]]
-patch = "tests/faults/no_bank_clear.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/writes_during_core_reset.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/out_of_range_dropped.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/shallow_skid.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/odd_atom_slot.patch"
-fails = "bench"
-
-# directed products on the rounding ties and the sticky bit
-[[extra_bench]]
-top = "ljpme_ties_tb"
-files = ["tb/ljpme_model_pkg.sv", "tb/ljpme_scoreboard_pkg.sv", "tb/ljpme_stimulus_pkg.sv", "tb/atom_driver.sv",
-         "tb/axi_lite_master.sv", "tb/grid_monitor.sv", "tests/bench/ljpme_ties_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+test=ties +verilator+error+limit+100"]
-
-# Inputs that the specification leaves unread.
-[[allow]]
-what = "unread_input"
-names = ["atom_data[62]", "atom_data[63]"]
-reason = "bits 63:62 of the atom record are reserved and ignored; the streamer's record has no field there"
-
-[[allow]]
-what = "unread_input"
-names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
-reason = "every register is a full 32-bit word and there is no WSTRB, so the byte offset in address bits 1:0 is ignored"
-
-# goals of release 1.2, set from the trial layouts p21e and t13e of run record p21, since the scan signals timed at
-# the test rate and the SRAM clocks hung early recover few cells; the aims of a tenth less against release 1.0 are
-# out of reach of these causes (README, Release 1.2)
-# Release 1.3 raises the area and cell goals by the spare cells' own area and count and no more (26 islands of
-# 15 cells, 1.414 um2 each; specification, section Spare cells).
+# The goals of both grades cap the cost of the 1.1 GHz closure of the one layout: standard-cell area and placed
+# cells at most 5% over release 1.3 (4,131.1 um2 and 25,034 cells), and power on the workload at most 5% over release
+# 1.4's logic power beside the SRAMs' fixed 135.0 mW, times 1.1 at 1.1 GHz (specification, section Size).
+# At 1.0 GHz these rise above release 1.3's goals (4,146.8 um2, 25,090 cells, 200.0 mW), because the same layout is
+# closed at 1.1 GHz.
 [[goal]]
 figure = "cell_area_um2"
-max = 4146.8
+max = 4337.7
 
 [[goal]]
 figure = "placed_cells"
-max = 25090
+max = 26285
 
 [[goal]]
 figure = "power_mw"
-max = 200.0
+max = 202.9
