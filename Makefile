@@ -19,8 +19,8 @@ PART_DIR = $(BUILD)/$(PART)
 TOP_DIR = $(BUILD)/$(TOP)
 
 # Each level's layout runs on a fixed number of threads, so that a rebuild repeats its recorded layout exactly:
-# the partition of run p19 on 4, the top of run t10 on 8.
-PART_THREADS = 4
+# eight threads for each level from release 2.0 (runs p23 and t15).
+PART_THREADS = 8
 TOP_THREADS = 8
 $(PART_DIR)/%: NUM_CORES = $(PART_THREADS)
 $(TOP_DIR)/%: NUM_CORES = $(TOP_THREADS)
@@ -662,6 +662,12 @@ own-flat-%: $(SIDES_FILE)
 own-flat:
 	@echo "own: flat timing of $(TOP) with its blocks"
 	@$(MAKE) --no-print-directory -k own-flat-ss_func own-flat-ss_shift own-flat-ff_func own-flat-ff_shift
+
+# failing setup paths of the flat top by class, at SS in the functional mode; a report for the run records, not a check
+failing-classes: $(SIDES_FILE)
+	$(call flat_session,classes,ss,func,scripts/report_failing_classes.tcl)
+
+.PHONY: failing-classes
 
 own-checks:
 	@$(MAKE) --no-print-directory -k own-levels own-clocks own-flat own-reset-unknown own-scan

@@ -32,9 +32,11 @@ balance_clock_tree $clock_max_skew
 
 # hang the SRAMs' gates on the register tree, so that the SRAMs are clocked ahead of the registers
 # An SRAM that is clocked early leaves its inputs hold margin and its read path time, at the cost of setup
-# on its inputs, which have most of the cycle. The lead is set at the fast corner, where hold binds.
+# on its inputs, which have most of the cycle. The lead is set at the fast corner, where hold binds. At 909 ps
+# the bank add from the read data and the read data to the readout missed by up to 30 ps with a lead of 30 ps,
+# while the SRAM inputs kept over 100 ps (run record s20).
 in_every_mode {set_propagated_clock [all_clocks]}
-set sram_clock_lead 30
+set sram_clock_lead 50
 attach_macro_clocks $sram_gates CLK clk $clock_port func_ff $sram_clock_lead BUFx12f_ASAP7_75t_R
 detailed_placement
 estimate_parasitics -placement
@@ -55,8 +57,9 @@ detailed_placement
 estimate_parasitics -placement
 report_clock_tree 4_cts_tree {func_ss func_ff} $sram_master clk
 
-# repair setup in the functional mode, then hold in both modes at both corners
-repair_timing -setup
+# repair setup in the functional mode to a margin, then hold in both modes at both corners
+set setup_margin 10
+repair_timing -setup -setup_margin $setup_margin
 set hold_margin 10
 repair_hold $hold_margin
 detailed_placement

@@ -31,7 +31,7 @@ if {[llength $srams] != 8} {
   error "floorplan: expected 8 $sram_master, found [llength $srams]"
 }
 
-set core_area [expr {$cell_area / $core_utilization}]
+set core_area $frozen_core_area
 set core_width [expr {$site_width * round(sqrt($core_area * $core_aspect) / $site_width)}]
 set core_height [expr {$row_height * round($core_width / $core_aspect / $row_height)}]
 set die_width [expr {$core_width + 2 * $core_margin}]
@@ -40,8 +40,8 @@ set core_x0 $core_margin
 set core_y0 $core_margin
 set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
-puts [format "floorplan: cells %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-  $cell_area $core_width $core_height $die_width $die_height]
+puts [format "floorplan: cells %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.1f%%" \
+  $cell_area $core_width $core_height $die_width $die_height [expr {100.0 * $cell_area / $core_width / $core_height}]]
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] -site asap7sc7p5t

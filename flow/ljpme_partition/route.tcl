@@ -63,7 +63,7 @@ save_stage 5_1_global
 
 # start detailed routing only from a clean global route with timing nearly met, within 5% of the period,
 # which the repair on extracted wires can still close
-set route_slack_floor -50.0
+set route_slack_floor [expr {-0.05 * round(1.0e6 / $::env(GRADE_MHZ))}]
 if {$overflow > 0} {
   error "route: global route overflows by $overflow tracks, so detailed routing is not started"
 }

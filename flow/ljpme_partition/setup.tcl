@@ -10,7 +10,10 @@ set_thread_count $::env(NUM_CORES)
 read_libraries
 
 # outline
+# The core keeps release 1.3's size, which 53% utilization gave then, so that the top's floorplan and grid stay as
+# they are. A later netlist fills it to the utilization that the floorplan reports.
 set core_utilization 0.53
+set frozen_core_area 29248.0
 set core_aspect 1.3
 set core_margin 1.08
 

@@ -197,12 +197,14 @@ report_clock_figures 4_cts_tree $root_x
 # repair setup in the functional mode, then hold in both modes at both corners
 # Hold is padded by 5 ps. At 10 ps the skid FIFO's scan links, which cross between clock gates, took the hold cells
 # past a tenth of the standard-cell area.
-repair_timing -setup
+set setup_margin 15
+repair_timing -setup -setup_margin $setup_margin
 
-# give the setup slack beyond the repair's aim back for area
+# give the setup slack beyond the margin back for area
 # The strips balanced to the partitions left the repair at +18 ps where release 1.2 had +48, so it kept the
-# placement's repair buffers (900 of them taken out in 1.2); this takes out about 700 and leaves about +10 ps.
-repair_timing -recover_power 50
+# placement's repair buffers (900 of them taken out in 1.2); this took out about 700. At 909 ps it keeps the
+# repair's margin, since at 1 ns it left release 1.3's top at +5 ps after routing.
+repair_timing -recover_power 50 -setup_margin $setup_margin
 set hold_margin 5
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 unset_dont_use $delay_cells

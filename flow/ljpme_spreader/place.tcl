@@ -24,7 +24,10 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports $scan_enable]
 repair_design
 set_case_analysis 0 [get_ports $scan_enable]
-repair_timing -setup
+
+# Repair to a margin, so that the clock tree and the routes take from it, not from the period
+set setup_margin 15
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 improve_placement
 check_placement -verbose

@@ -74,7 +74,8 @@ report_clock_figures 5_1_global_first $root_x
 # misses the 5 ps margin: padding the ends that met it too, for coupling, took 280 more hold cells (run t14c),
 # and the ECO stage holds every scene to the margin on the extracted wires.
 global_route -start_incremental
-repair_timing -setup -skip_buffering
+set setup_margin 10
+repair_timing -setup -skip_buffering -setup_margin $setup_margin
 set hold_margin 5
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 unset_dont_use $delay_cells
