@@ -19,6 +19,10 @@ project. Each was seen to fail its run once: ``reset`` without the bank clear
 beat short, whose readout takes 2,340 cycles (R4), and ``hazard`` with atoms an odd number of
 cycles apart (S3).
 
+The 1.1 GHz plan of release 2.0 (specification, sections Levels, clocks and
+modes, and Budgets) was reviewed once against the requirements, for its
+clocking and its budgets, which gave V1 to V5.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 30 9 34 22
@@ -259,3 +263,65 @@ cycles apart (S3).
      - The specification gives the slack that the ECO's extracted layout
        measured instead of the estimate.
      - ``reports/6_eco.summary.rpt`` of the ECO
+   * - V1
+     - The bank add's budget at 909 ps was taken from the estimate, which
+       leaves it 179 ps. Release 1.3's partition signs off at 1 ns with
+       +22.9 ps at SS, and its worst paths are the bank add from the SRAM read
+       data and the paths from the banks to the readout, so at 909 ps the same
+       paths miss by about 68 ps.
+     - serious
+     - Release 1.3's routed layouts are timed at 909 ps and the failing paths
+       sorted by class before the closure is planned. The levers are the SLVT
+       headroom under the 25% cap, an earlier SRAM clock paid for in hold
+       cells, and the setup margin that the repairs leave.
+     - run record s20 (release 1.3's routed layouts timed at 909 ps)
+   * - V2
+     - The draft limits scaled the top's port budgets with the period, to
+       409 ps at the west port, 364 ps at the east port and 909 ps on
+       AXI4-Lite. The neighbors' timing is their own and does not scale. A
+       streamer that drives ``atom_valid`` at 450 ps into a top closed to a
+       470 ps window misses setup by 41 ps.
+     - serious
+     - The 1.1 GHz limits keep the port budgets in ns (west and scan 450 ps,
+       east 400 ps, AXI4-Lite 1.0 ns), so the windows inside the top shrink by
+       91 ps (429 ps from the west inputs, 479 ps to the east outputs).
+       ``axi_clk`` stays at half the core clock, because a 500 MHz bus beside
+       a 1.1 GHz core would be asynchronous to it.
+     - sign-off's ``sdc`` and ``slack`` checks of the 1.1 GHz configurations
+   * - V3
+     - Re-pipelining a path that misses 909 ps breaks the locked testbench.
+       The bench holds spread-done at 31 of its 32 cycles, reads the flags on
+       exact cycles after acceptance, fixes the depth of the reset tree by the
+       cycle at which the ports open, and matches the readout's credit loop
+       to the skid FIFO. A stage at the west input and one in a lane give 33
+       cycles to spread-done, and a stage in the credit loop makes the readout
+       2,304 cycles.
+     - serious
+     - The 1.1 GHz closure is physical. A re-pipelining that the bench allows
+       is reviewed once before it is made, and one that needs a change of the
+       bench is reported and not made.
+     - the locked testbench on every landing
+   * - V4
+     - The draft's cost caps disagreed with the 1.0 GHz goals, and its power
+       cap counted the SRAMs' fixed estimates. Of the block's 199.7 mW,
+       135.0 mW is the SRAMs' fixed figure, so 5% on the total allowed 15.4% on
+       the rest.
+     - moderate
+     - One set of caps serves both grades, with a written reason wherever a
+       1.0 GHz goal rises above release 1.3's. The power cap adds 5% to the
+       logic's power alone and keeps the SRAMs' fixed estimates beside it, at
+       most 202.9 mW for the block and 47.5 mW for a partition at 1.0 GHz, and
+       223.2 mW and 52.2 mW at 1.1 GHz (specification, section Size).
+     - the ``goals`` check of all four sign-off configurations in the release
+       run
+   * - V5
+     - The top's 1.1 GHz run could count the partitions at the power of their
+       1.0 GHz run, about 201 mW for the block in place of about 220 mW, and
+       its IR analysis would then draw too little current at the partitions'
+       supply pins.
+     - moderate
+     - The top's 1.1 GHz configuration names the report of the partition's
+       1.1 GHz run in its ``[[macro]]`` entry (``report = ...``).
+     - the top's ``levels`` and ``power`` checks at 1.1 GHz, with the block's
+       power against four times the partition's 1.1 GHz power plus the top's
+       own
