@@ -8,8 +8,9 @@ included). One set of fourth-order B-spline weights serves all seven grids, each
 grid with its own coefficient from the atom's type. When a frame is complete the
 spreader streams the grids to the FFT block and clears them as they are read.
 
-The design is built in ASAP7 at 1.0 GHz as one top level, ``ljpme_spreader``,
-holding four identical hardened partitions, ``ljpme_partition``. It is planned at
+The design is built in ASAP7 as one top level, ``ljpme_spreader``, holding four
+identical hardened partitions, ``ljpme_partition``, and one layout of each level
+serves two speed grades, 1.0 GHz and 1.1 GHz. It is planned at
 about 123,000 placed cells and 35 SRAMs: 11,000 cells and 3 macros at the top, and
 28,000 cells and 8 macros in each partition. The cell counts are estimates until
 synthesis gives them. The top's estimate predates the exact weight generator
@@ -46,21 +47,31 @@ u_part_se    1           0           east, south
 u_part_ne    1           1           east, north
 ============ =========== =========== ==============
 
-============= ===================== ========= ==========================================
-Clock         Ports                 Period    Use
-============= ===================== ========= ==========================================
-``core_clk``  top and partition     1.0 ns    everything except the AXI4-Lite slave
-``axi_clk``   top only              2.0 ns    AXI4-Lite slave and its registers
-============= ===================== ========= ==========================================
+============= ===================== ========== ========== ==========================================
+Clock         Ports                 1.0 GHz    1.1 GHz    Use
+============= ===================== ========== ========== ==========================================
+``core_clk``  top and partition     1,000 ps   909 ps     everything except the AXI4-Lite slave
+``axi_clk``   top only              2,000 ps   1,818 ps   AXI4-Lite slave and its registers
+scan shift    both clock ports      10 ns      10 ns      ``shift`` mode
+============= ===================== ========== ========== ==========================================
 
-``core_clk`` is the DFI clock of the DDR5-4000 controllers at 1:2. ``axi_clk`` is
-synchronous to it and its rising edges coincide with every other rising edge of
-``core_clk``. No clock is asynchronous, so the crossings between the two domains
-are timed as single-cycle paths and carry no synchronizer.
+Each level has one layout for both grades. It is built and closed at 1.1 GHz and
+signed off at 1.0 GHz and at 1.1 GHz, so that both parts are the same GDS. The
+functional constraints of both levels read the grade from ``GRADE_MHZ`` (1100 or
+1000), which the flow sets to 1100 unless it is given, and each sign-off
+configuration sets its own. The core period is 10^6 / ``GRADE_MHZ`` ps rounded to
+the picosecond, and ``axi_clk`` has twice that period at either grade.
 
-Two modes are signed off:
+At 1.0 GHz ``core_clk`` is the DFI clock of the DDR5-4000 controllers at 1:2.
+``axi_clk`` is synchronous to it and its rising edges coincide with every other
+rising edge of ``core_clk``. No clock is asynchronous, so the crossings between
+the two domains are timed as single-cycle paths and carry no synchronizer.
+``axi_clk`` keeps half the core's rate at 1.1 GHz too, because a 500 MHz bus beside
+a 1.1 GHz core would be asynchronous to it (design review, finding V2).
 
-* ``func``, with both clocks at their functional periods.
+Two modes are signed off at each grade:
+
+* ``func``, with both clocks at the grade's periods.
 * ``shift``, scan shift at 100 MHz (10 ns on both clock ports) with ``scan_en`` at 1
   by case analysis. Every clock gate then passes the clock. Each partition has 8
   chains and the top has 4, so the top has 36 scan inputs and outputs.
