@@ -965,22 +965,22 @@ The banks are fully booked, so the add cannot take a second cycle. The path runs
 from the SRAM clock through the read data, the forwarding select and a 32-bit
 saturating add into the sum register, under the 25% SLVT cap.
 
-=============================================== ============ ==========
-Item                                            ps           Status
-=============================================== ============ ==========
-clock period                                    1000
-setup uncertainty                               -30          limit
-SRAM clock to read data, typical view           218          Liberty
-10% derate of the typical view at SS            22           estimate
-wire from the macro pins into the channel       40           budget
-forwarding select (one AO22 level)              30           budget
-32-bit prefix adder                             250          budget
-overflow detect and clamp select                80           budget
-OCV, 5% of the cell delays above                30           budget
-flop setup                                      30           budget
-sum of the path                                 700
-margin                                          270
-=============================================== ============ ==========
+=============================================== ========== ========== ==========
+Item, ps                                        1.0 GHz    1.1 GHz    Status
+=============================================== ========== ========== ==========
+clock period                                    1000       909
+setup uncertainty                               -30        -30        limit
+SRAM clock to read data, typical view           218        218        Liberty
+10% derate of the typical view at SS            22         22         estimate
+wire from the macro pins into the channel       40         40         budget
+forwarding select (one AO22 level)              30         30         budget
+32-bit prefix adder                             250        250        budget
+overflow detect and clamp select                80         80         budget
+OCV, 5% of the cell delays above                30         30         budget
+flop setup                                      30         30         budget
+sum of the path                                 700        700
+margin                                          270        179
+=============================================== ========== ========== ==========
 
 The SRAM's timing model is typical only, so every figure that rests on it is an
 estimate, and the derate stands in for the missing slow corner. The placed
@@ -989,6 +989,14 @@ estimated wires, and the routed partitions of runs p19 and p20 with 11.7 ps and
 12.8 ps at SS (sign-off runs s02 and s12). The lanes'
 multipliers (16 x 16, 32 x 16 and seven 12 x 48 with rounding) are spread over
 the lane's 5 stages to fit the same period.
+
+At 909 ps the estimate still leaves 179 ps, but the measured slack does not follow
+it. Release 1.3's partition signs off at 1 ns with +22.9 ps at SS (run s18), and
+its worst paths are this add from the SRAM read data and the paths from the banks
+to the readout, so at 909 ps the same paths miss by about 68 ps. The gap by path
+class comes from release 1.3's routed layouts timed at 909 ps (run record s20), and
+the 1.1 GHz closure is planned from that run, not from the table (design review,
+finding V1).
 
 Hold at the partition boundaries
 --------------------------------
@@ -1031,23 +1039,58 @@ corner and 70 ps at the slow one. On the routed top of run t12 the mean arrivals
 of the strips and the partitions lie within 12.8 ps at SS (run s12), and the neighbor paths
 meet hold at both corners (README, targets table).
 
-Setup across the same boundaries is shared as 550 ps of input delay and 500 ps of
-output delay at the partition ports, which leaves the partition 420 ps from an
-input pin to its register and 470 ps from a register to an output pin, and 80 ps
-for the channel and the skew at the slow corner (57 ps estimated).
+Setup across the same boundaries is shared out in shares of the period at the
+partition ports, each rounded to the picosecond: 55% of input delay and 50% of
+output delay, and 60% and 70% at the scan inputs and outputs. After the 30 ps setup
+uncertainty they leave the partition the windows below, and the period less the
+uncertainty and both windows is left for the channel and the skew at the slow corner
+(57 ps estimated). The hold budgets above do not scale with the period and are the
+same at both grades.
+
+================================================ ========== ==========
+Item, slow corner, ps                            1.0 GHz    1.1 GHz
+================================================ ========== ==========
+clock period                                     1000       909
+input delay, 55%                                 550        500
+output delay, 50%                                500        455
+input pin to register                            420        379
+register to output pin                           470        424
+left for the channel and the skew                80         76
+scan input delay, 60%                            600        545
+scan output delay, 70%                           700        636
+================================================ ========== ==========
+
+Top port windows
+----------------
+
+The top's port budgets are the neighbors' and stay in ns at both grades
+(Integration notes, section Port budgets), so the window left inside the top
+after the budget and the 30 ps setup uncertainty shrinks by the 91 ps of the
+period. Budgets scaled with the period would leave the neighbors less time than
+their own timing needs (design review, finding V2).
+
+================================================ ========== ========== ==========
+Ports, slow corner                               Budget     1.0 GHz    1.1 GHz
+================================================ ========== ========== ==========
+west port and ``core_rst_n``                     450 ps     520 ps     429 ps
+east port                                        400 ps     570 ps     479 ps
+AXI4-Lite and ``axi_rst_n``, on ``axi_clk``      1.0 ns     970 ps     788 ps
+scan, functional mode                            450 ps     520 ps     429 ps
+================================================ ========== ========== ==========
 
 Static IR drop
 --------------
 
 The 2.5% limit per rail is shared between the levels, since their drops add:
-1.5% for the top and 1.0% for the partition. The
-analysis takes 4 mW for each ``fakeram_256x128`` and 1.5 mW for each
-``fakeregfile_64x64`` at full activity (estimates), and the cells' power from the
-activity of the sustained workload.
+1.5% for the top and 1.0% for the partition. At 1.0 GHz the analysis takes 4 mW
+for each ``fakeram_256x128`` and 1.5 mW for each ``fakeregfile_64x64`` at full
+activity (estimates), and 1.1 times as much at 1.1 GHz (section Size). It takes the
+cells' power from the activity of the sustained workload.
 
 At the top, each partition is a load of its eight SRAMs (32 mW) and its cells.
-Sign-off counts each ``ljpme_partition`` at the power of its own sign-off run
-(46.6 mW in run s12, from the sustained workload, SRAMs included), and draws it
+Sign-off counts each ``ljpme_partition`` at the power of its own sign-off run at
+the same grade (46.6 mW in run s12 at 1.0 GHz, from the sustained workload, SRAMs
+included), and draws it
 from the partition's M5 supply pins at their middle height. The top's grid
 therefore carries a VSS and VDD strap pair on M6 astride that line and an M8
 pair centred on it, with M7 straps over the partitions twice as dense as the
