@@ -599,6 +599,40 @@ logic, or about 195,000 placed cells for the block. Neither level was padded or
 cut to meet the estimate. The specification's limits plan 56,000 synthesized
 cells for a partition and 22,000 for the top, and allow 1.5 times as many.
 
+Cost goals of release 2.0
+-------------------------
+
+Release 2.0 closes one layout of each level at 1.1 GHz, and its goals cap what
+that closure may cost at both grades (design review, finding V4). Standard-cell
+area and placed cells may each rise at most 5% over release 1.3, with cell counts
+rounded down. Power on the sustained workload is capped on the logic alone: the
+SRAMs' fixed estimates stay as they are, the rest of release 1.4's power may rise
+5%, and the 1.1 GHz cap is 1.1 times the 1.0 GHz one.
+
+====================================== ============== ===============
+Figure                                 Partition      Top, or block
+====================================== ============== ===============
+standard-cell area, release 1.3        5,303.5 um²    4,131.1 um²
+area goal, both grades                 5,568.7 um²    4,337.7 um²
+placed cells, release 1.3              42,262         25,034
+placed cell goal, both grades          44,375         26,285
+power, release 1.4                     46.74 mW       199.70 mW
+SRAMs' fixed estimate at 1.0 GHz       32.0 mW        135.0 mW
+logic power, release 1.4               14.74 mW       64.70 mW
+power goal at 1.0 GHz                  47.5 mW        202.9 mW
+power goal at 1.1 GHz                  52.2 mW        223.2 mW
+====================================== ============== ===============
+
+The area and cell counts are those of runs p22c, t14h and s16, and the power that
+of runs s17 and e01. The top's column holds its own cells and the block's power.
+The SRAMs' estimate is 4.0 mW for each of the 33 ``fakeram_256x128`` (eight in a
+partition) and 1.5 mW for each of the two ``fakeregfile_64x64``. At 1.1 GHz the
+estimates are 4.4 mW and 1.65 mW, which gives 35.2 mW for a partition and 148.5 mW
+for the block. The 1.0 GHz goals rise above those of release 1.3 (partition
+5,373.7 um², 42,920 cells and 47.0 mW, top 4,146.8 um² and 25,090 cells, block
+200.0 mW), because the same layout is closed at 1.1 GHz. The goals stand in the
+sign-off configurations of both grades and were set before the runs.
+
 
 Floorplan
 =========
