@@ -958,6 +958,9 @@ includes them in every expected ``STATUS`` value, and reads ``STATUS`` in the
 cycles of a core reset taken with both flags set. Each mutant of the changed RTL
 line is a fault of the ECO's sign-off configuration, which the bench must catch.
 
+From release 2.0 bits 5 and 6 are in the RTL and the testbench, and release 1.4's
+ECO is built only from its own commit, ``0d1f0f9``.
+
 Budgets
 =======
 
