@@ -12,13 +12,19 @@ and registers are specified in the Interface document.
 Clocks
 ======
 
-============= ========= ===================================================================
-Clock         Period    Source and relation
-============= ========= ===================================================================
-``core_clk``  1.0 ns    DFI clock of the DDR5-4000 controllers at 1:2
-``axi_clk``   2.0 ns    synchronous to ``core_clk``, rising edges on every other
-                        ``core_clk`` rising edge
-============= ========= ===================================================================
+============= ========== ========== ========================================================
+Clock         1.0 GHz    1.1 GHz    Source and relation
+============= ========== ========== ========================================================
+``core_clk``  1,000 ps   909 ps     at 1.0 GHz, the DFI clock of the DDR5-4000 controllers
+                                    at 1:2
+``axi_clk``   2,000 ps   1,818 ps   synchronous to ``core_clk``, rising edges on every other
+                                    ``core_clk`` rising edge
+============= ========== ========== ========================================================
+
+The block comes in two speed grades, 1.0 GHz and 1.1 GHz, from one GDS. Its
+layout is closed at 1.1 GHz and signed off at both grades, so you choose the grade
+by the clock that you deliver and the constraints that you time it with (section
+Hand-off views).
 
 Deliver both clocks from one source with their rising edges aligned at the
 block's pins, because the crossings between them are timed as single-cycle paths
@@ -57,9 +63,9 @@ The specification (section Resets) gives each effect cycle by cycle.
 Port budgets
 ============
 
-The block's budgets at its ports are the specification's limits. Delays are
-counted from the mean clock arrival inside the block. Every input is driven by a
-``BUFx4_ASAP7_75t_R`` and every output sees 5 fF.
+The block's budgets at its ports are the specification's limits, and they are the
+same in ns at both grades. Delays are counted from the mean clock arrival inside the
+block. Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output sees 5 fF.
 
 ================================ =========== ============== =============== ===============
 Ports                            Clock       Input max      Output max      Min (in, out)
@@ -170,30 +176,34 @@ Level               Share      Measured, static drop        Run
 =================== ========== ============================ =========
 
 The SRAMs are counted at 4 mW for each ``fakeram_256x128`` and 1.5 mW for each
-``fakeregfile_64x64`` at full activity, which are the specification's estimates.
+``fakeregfile_64x64`` at full activity at 1.0 GHz, and at 4.4 mW and 1.65 mW at
+1.1 GHz, which are the specification's estimates.
 
 
 Partition port budgets
 ======================
 
-Each partition is constrained at its own ports as below, by mode. Every delay is
-counted from the mean arrival of ``core_clk`` at the partition's flops, which is
-223.3 ps at SS and 132.4 ps at FF from its clock pin (run s15).
-Inputs are driven by a ``BUFx4_ASAP7_75t_R`` and outputs see 5 fF.
+Each partition is constrained at its own ports as below, by mode. The functional
+maximums are shares of the period (55% at the inputs, 50% at the outputs, 60% at the
+scan inputs and 70% at the scan outputs), given as 1.0 GHz / 1.1 GHz, and the
+minimums are the same at both grades. Every delay is counted from the mean arrival
+of ``core_clk`` at the partition's flops, which is 223.3 ps at SS and 132.4 ps at FF
+from its clock pin (run s15). Inputs are driven by a ``BUFx4_ASAP7_75t_R`` and
+outputs see 5 fF.
 
-==================================================== ===== ========== ========== ========== ==========
-Ports                                                Mode  Input max  Input min  Output max Output min
-==================================================== ===== ========== ========== ========== ==========
-``bcast_in_*``, ``rdo_in_*``, ``core_rst_n``,        func  550 ps     0
+==================================================== ===== ============= ========== ============= ==========
+Ports                                                Mode  Input max     Input min  Output max    Output min
+==================================================== ===== ============= ========== ============= ==========
+``bcast_in_*``, ``rdo_in_*``, ``core_rst_n``,        func  550 / 500 ps  0
 ``pos_x``, ``pos_y``
-``bcast_out_*``, ``rdo_out_*``                       func                        500 ps     -40 ps
-``scan_en``, ``scan_in[*]``                          func  600 ps     -40 ps
-``scan_out[*]``                                      func                        700 ps     0
-``scan_en``, ``scan_in[*]``                          shift 2.0 ns     -40 ps
-every other input                                    shift 2.0 ns     0
-``bcast_out_*``, ``rdo_out_*``                       shift                       2.0 ns     -40 ps
-every other output                                   shift                       2.0 ns     0
-==================================================== ===== ========== ========== ========== ==========
+``bcast_out_*``, ``rdo_out_*``                       func                           500 / 455 ps  -40 ps
+``scan_en``, ``scan_in[*]``                          func  600 / 545 ps  -40 ps
+``scan_out[*]``                                      func                           700 / 636 ps  0
+``scan_en``, ``scan_in[*]``                          shift 2.0 ns        -40 ps
+every other input                                    shift 2.0 ns        0
+``bcast_out_*``, ``rdo_out_*``                       shift                          2.0 ns        -40 ps
+every other output                                   shift                          2.0 ns        0
+==================================================== ===== ============= ========== ============= ==========
 
 The broadcast and readout outputs hold for 40 ps after the partition's mean clock
 edge, and the inputs may change from the edge on. The driving partition then
@@ -205,21 +215,22 @@ which the top drives from its own ports, keep the minimum of -40 ps on their sid
 Hold does not scale with the period, so the shift mode keeps the same minimums.
 The flat timing of the block checks the real skew across both levels.
 
-The scan inputs arrive by 600 ps in the functional mode. Their path to the first
-flop of a chain must hold past -40 ps at the fast corner and meet setup at the slow
-one, and at 700 ps (release 1.0) that window was too narrow for the hold repair to
-reach its margin.
+The scan inputs arrive by 60% of the period in the functional mode. Their path to
+the first flop of a chain must hold past -40 ps at the fast corner and meet setup at
+the slow one, and at 700 ps (release 1.0) that window was too narrow for the hold
+repair to reach its margin.
 
-The 550 ps and 500 ps maximums leave 80 ps of the 1.0 ns period for the channel
-wire and the skew between neighbors at the slow corner. The functional mode
-holds ``scan_en`` at 0, and the shift mode leaves it free within its 2.0 ns budget.
+The input and output maximums leave 80 ps of the 1.0 ns period, and 76 ps of the
+909 ps period, for the channel wire and the skew between neighbors at the slow
+corner. The functional mode holds ``scan_en`` at 0, and the shift mode leaves it
+free within its 2.0 ns budget.
 
 A top that drives the partitions' scan inputs may time those paths over ten
 cycles in its functional mode, as this top does (``set_multicycle_path -setup 10
 -hold 9 -through`` the partition pins). Each scan input reaches only the scan
 input of its chain's first flop, which ``scan_en`` at 0 never selects, and the
-shift mode times the same paths at the test rate. The partition's 600 ps budget
-then binds only inside the partition.
+shift mode times the same paths at the test rate. The partition's scan input
+budget then binds only inside the partition.
 
 These budgets matter if you rebuild the top from the partition views. The
 specification (section Hold at the partition boundaries) derives them.
