@@ -100,6 +100,11 @@ Driving a frame
    port. The beats are already cleared inside the block.
 6. Read ``SAT_FLAGS`` and ``RANGE_ERRORS`` and clear them by writing ones.
 
+Bits 5 and 6 of ``STATUS`` summarize the two registers of step 6, so a driver that
+polls ``STATUS`` at the end of a frame learns from the same read whether it needs
+them. ``SAT_FLAGS`` and ``RANGE_ERRORS`` still tell which grid saturated and how
+many atoms were out of range.
+
 Arm the next frame once bit 1 of ``STATUS`` (armed) reads 0 again, which is as soon
 as the frame's first atom has been accepted. Its records then wait in the atom
 FIFO while the previous grid is read out. At 8 cycles an atom, a frame of n atoms
@@ -243,16 +248,20 @@ Hand-off views
 ``SHA256SUMS`` file. Each view is written from the routed database of its level,
 and each Liberty view in a session of its own, for one corner.
 
-From release 1.4 the top's views are those of its ECO (``build/ljpme_spreader_eco``),
-which changes only the ``STATUS`` register: bits 5 and 6 now read the saturation
-and range-error summaries (Interface, section Registers). The ports, pins, outline,
-cells, clock tree and supply grid are those of release 1.3, and so are the port
-budgets and the partition's views. The top's netlist and SPEF differ in the 24
-nets that the ECO rewired, and its Liberty view in the read paths of ``axi_rdata``
-bits 5 and 6. A driver that polls ``STATUS`` at the end of a frame can take bits 5
-and 6 in place of reading ``SAT_FLAGS`` and ``RANGE_ERRORS`` (step 6 of Driving a
-frame), and still reads those two to learn which grid saturated and how many atoms
-were out of range.
+Both grades take the same GDS, LEF, netlist, SPEF and Liberty views. Only the
+functional constraints differ, so each level's folder holds one functional SDC
+for each grade, with the grade set in the file, beside one shift SDC for both
+grades (``ljpme_spreader.shift.sdc``, ``ljpme_partition.shift.sdc``). The Liberty
+views at SS, TT and FF are one set for both grades, because the clock period does
+not enter their arcs and checks. Time the block with the SDC of the grade that you
+deliver.
+
+=========== ======================================================================
+Grade       Functional SDC
+=========== ======================================================================
+1.0 GHz     ``ljpme_spreader.func_1000.sdc``, ``ljpme_partition.func_1000.sdc``
+1.1 GHz     ``ljpme_spreader.func_1100.sdc``, ``ljpme_partition.func_1100.sdc``
+=========== ======================================================================
 
 ============ ======================================= =================================================
 View         Levels                                  Written from
@@ -266,14 +275,14 @@ Liberty      top and partition, at SS, TT and FF     the routed database with it
 netlist      top and partition                       the routed database
 SPEF         top and partition                       extraction of the routed database, one set of RC
                                                      rules for every corner
-SDC          top and partition, ``func`` and         the constraints of each mode
-             ``shift``
+SDC          top and partition, ``func`` for each    the constraints of each mode, the
+             grade and ``shift``                     functional ones with the grade set
 H-tree       top                                     ``flow/ljpme_spreader/htree.tcl``
 ============ ======================================= =================================================
 
 The Liberty views leave out the driving cells of the SDC, which the model would
 otherwise count into every arc. Flat timing of the block uses the top netlist with
-the partition netlists and the SPEF of both levels.
+the partition netlists, the SPEF of both levels and the SDC of the grade.
 
 The SRAM macros have typical-only timing views, derated by 10% at the slow and
 fast corners. So every arc, check and slack that runs through an SRAM is an
