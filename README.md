@@ -10,7 +10,7 @@ The routed top of run t14h with the partitions' own layout from run p22c: the 35
 
 ## Targets and measured results
 
-Each figure names its run. Release 1.4 is release 1.3's partition and the ECO of its top, whose figures come from run e01, and which run s19 rebuilt equal and signed off with the release bars. Release 2.0 is one new layout of each level, closed at 1.1 GHz and signed off at both grades, so its two columns time the same layouts. The figures of release 1.3 (layouts p22c and t14h, runs s16 and s18) are in this file at commit `4034d53`, and those of release 1.2 (layouts p21e and t13e, run s15) at commit `01dee61`. The figures of release 1.1 (layouts p20 and t12, run s13) are in this file at commit `417242a`, and those of release 1.0 (layouts p19 and t11, run s10) at commit `0972a3a` and in run record s10.
+Each figure names its run. Release 1.4 is release 1.3's partition and the ECO of its top, whose figures come from run e01, and which run s19 rebuilt equal and signed off with the release bars. Release 2.0 is one new layout of each level, closed at 1.1 GHz and to be signed off at both grades, so its two columns time the same layouts. The figures of release 1.3 (layouts p22c and t14h, runs s16 and s18) are in this file at commit `4034d53`, and those of release 1.2 (layouts p21e and t13e, run s15) at commit `01dee61`. The figures of release 1.1 (layouts p20 and t12, run s13) are in this file at commit `417242a`, and those of release 1.0 (layouts p19 and t11, run s10) at commit `0972a3a` and in run record s10.
 
 | Target | Limit | Release 1.4, 1.0 GHz | Release 2.0, 1.0 GHz | Release 2.0, 1.1 GHz |
 | --- | --- | --- | --- | --- |
