@@ -12,13 +12,19 @@ and registers are specified in the Interface document.
 Clocks
 ======
 
-============= ========= ===================================================================
-Clock         Period    Source and relation
-============= ========= ===================================================================
-``core_clk``  1.0 ns    DFI clock of the DDR5-4000 controllers at 1:2
-``axi_clk``   2.0 ns    synchronous to ``core_clk``, rising edges on every other
-                        ``core_clk`` rising edge
-============= ========= ===================================================================
+============= ========== ========== ========================================================
+Clock         1.0 GHz    1.1 GHz    Source and relation
+============= ========== ========== ========================================================
+``core_clk``  1,000 ps   909 ps     at 1.0 GHz, the DFI clock of the DDR5-4000 controllers
+                                    at 1:2
+``axi_clk``   2,000 ps   1,818 ps   synchronous to ``core_clk``, rising edges on every other
+                                    ``core_clk`` rising edge
+============= ========== ========== ========================================================
+
+The block comes in two speed grades, 1.0 GHz and 1.1 GHz, from one GDS. Its
+layout is closed at 1.1 GHz and signed off at both grades, so you choose the grade
+by the clock that you deliver and the constraints that you time it with (section
+Hand-off views).
 
 Deliver both clocks from one source with their rising edges aligned at the
 block's pins, because the crossings between them are timed as single-cycle paths
@@ -57,9 +63,9 @@ The specification (section Resets) gives each effect cycle by cycle.
 Port budgets
 ============
 
-The block's budgets at its ports are the specification's limits. Delays are
-counted from the mean clock arrival inside the block. Every input is driven by a
-``BUFx4_ASAP7_75t_R`` and every output sees 5 fF.
+The block's budgets at its ports are the specification's limits, and they are the
+same in ns at both grades. Delays are counted from the mean clock arrival inside the
+block. Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output sees 5 fF.
 
 ================================ =========== ============== =============== ===============
 Ports                            Clock       Input max      Output max      Min (in, out)
@@ -93,6 +99,11 @@ Driving a frame
 5. Wait for the ``grid_spread_done`` pulse and take the 2,048 beats on the east
    port. The beats are already cleared inside the block.
 6. Read ``SAT_FLAGS`` and ``RANGE_ERRORS`` and clear them by writing ones.
+
+Bits 5 and 6 of ``STATUS`` summarize the two registers of step 6, so a driver that
+polls ``STATUS`` at the end of a frame learns from the same read whether it needs
+them. ``SAT_FLAGS`` and ``RANGE_ERRORS`` still tell which grid saturated and how
+many atoms were out of range.
 
 Arm the next frame once bit 1 of ``STATUS`` (armed) reads 0 again, which is as soon
 as the frame's first atom has been accepted. Its records then wait in the atom
@@ -170,30 +181,34 @@ Level               Share      Measured, static drop        Run
 =================== ========== ============================ =========
 
 The SRAMs are counted at 4 mW for each ``fakeram_256x128`` and 1.5 mW for each
-``fakeregfile_64x64`` at full activity, which are the specification's estimates.
+``fakeregfile_64x64`` at full activity at 1.0 GHz, and at 4.4 mW and 1.65 mW at
+1.1 GHz, which are the specification's estimates.
 
 
 Partition port budgets
 ======================
 
-Each partition is constrained at its own ports as below, by mode. Every delay is
-counted from the mean arrival of ``core_clk`` at the partition's flops, which is
-223.3 ps at SS and 132.4 ps at FF from its clock pin (run s15).
-Inputs are driven by a ``BUFx4_ASAP7_75t_R`` and outputs see 5 fF.
+Each partition is constrained at its own ports as below, by mode. The functional
+maximums are shares of the period (55% at the inputs, 50% at the outputs, 60% at the
+scan inputs and 70% at the scan outputs), given as 1.0 GHz / 1.1 GHz, and the
+minimums are the same at both grades. Every delay is counted from the mean arrival
+of ``core_clk`` at the partition's flops, which is 223.3 ps at SS and 132.4 ps at FF
+from its clock pin (run s15). Inputs are driven by a ``BUFx4_ASAP7_75t_R`` and
+outputs see 5 fF.
 
-==================================================== ===== ========== ========== ========== ==========
-Ports                                                Mode  Input max  Input min  Output max Output min
-==================================================== ===== ========== ========== ========== ==========
-``bcast_in_*``, ``rdo_in_*``, ``core_rst_n``,        func  550 ps     0
+==================================================== ===== ============= ========== ============= ==========
+Ports                                                Mode  Input max     Input min  Output max    Output min
+==================================================== ===== ============= ========== ============= ==========
+``bcast_in_*``, ``rdo_in_*``, ``core_rst_n``,        func  550 / 500 ps  0
 ``pos_x``, ``pos_y``
-``bcast_out_*``, ``rdo_out_*``                       func                        500 ps     -40 ps
-``scan_en``, ``scan_in[*]``                          func  600 ps     -40 ps
-``scan_out[*]``                                      func                        700 ps     0
-``scan_en``, ``scan_in[*]``                          shift 2.0 ns     -40 ps
-every other input                                    shift 2.0 ns     0
-``bcast_out_*``, ``rdo_out_*``                       shift                       2.0 ns     -40 ps
-every other output                                   shift                       2.0 ns     0
-==================================================== ===== ========== ========== ========== ==========
+``bcast_out_*``, ``rdo_out_*``                       func                           500 / 455 ps  -40 ps
+``scan_en``, ``scan_in[*]``                          func  600 / 545 ps  -40 ps
+``scan_out[*]``                                      func                           700 / 636 ps  0
+``scan_en``, ``scan_in[*]``                          shift 2.0 ns        -40 ps
+every other input                                    shift 2.0 ns        0
+``bcast_out_*``, ``rdo_out_*``                       shift                          2.0 ns        -40 ps
+every other output                                   shift                          2.0 ns        0
+==================================================== ===== ============= ========== ============= ==========
 
 The broadcast and readout outputs hold for 40 ps after the partition's mean clock
 edge, and the inputs may change from the edge on. The driving partition then
@@ -205,21 +220,22 @@ which the top drives from its own ports, keep the minimum of -40 ps on their sid
 Hold does not scale with the period, so the shift mode keeps the same minimums.
 The flat timing of the block checks the real skew across both levels.
 
-The scan inputs arrive by 600 ps in the functional mode. Their path to the first
-flop of a chain must hold past -40 ps at the fast corner and meet setup at the slow
-one, and at 700 ps (release 1.0) that window was too narrow for the hold repair to
-reach its margin.
+The scan inputs arrive by 60% of the period in the functional mode. Their path to
+the first flop of a chain must hold past -40 ps at the fast corner and meet setup at
+the slow one, and at 700 ps (release 1.0) that window was too narrow for the hold
+repair to reach its margin.
 
-The 550 ps and 500 ps maximums leave 80 ps of the 1.0 ns period for the channel
-wire and the skew between neighbors at the slow corner. The functional mode
-holds ``scan_en`` at 0, and the shift mode leaves it free within its 2.0 ns budget.
+The input and output maximums leave 80 ps of the 1.0 ns period, and 76 ps of the
+909 ps period, for the channel wire and the skew between neighbors at the slow
+corner. The functional mode holds ``scan_en`` at 0, and the shift mode leaves it
+free within its 2.0 ns budget.
 
 A top that drives the partitions' scan inputs may time those paths over ten
 cycles in its functional mode, as this top does (``set_multicycle_path -setup 10
 -hold 9 -through`` the partition pins). Each scan input reaches only the scan
 input of its chain's first flop, which ``scan_en`` at 0 never selects, and the
-shift mode times the same paths at the test rate. The partition's 600 ps budget
-then binds only inside the partition.
+shift mode times the same paths at the test rate. The partition's scan input
+budget then binds only inside the partition.
 
 These budgets matter if you rebuild the top from the partition views. The
 specification (section Hold at the partition boundaries) derives them.
@@ -232,16 +248,20 @@ Hand-off views
 ``SHA256SUMS`` file. Each view is written from the routed database of its level,
 and each Liberty view in a session of its own, for one corner.
 
-From release 1.4 the top's views are those of its ECO (``build/ljpme_spreader_eco``),
-which changes only the ``STATUS`` register: bits 5 and 6 now read the saturation
-and range-error summaries (Interface, section Registers). The ports, pins, outline,
-cells, clock tree and supply grid are those of release 1.3, and so are the port
-budgets and the partition's views. The top's netlist and SPEF differ in the 24
-nets that the ECO rewired, and its Liberty view in the read paths of ``axi_rdata``
-bits 5 and 6. A driver that polls ``STATUS`` at the end of a frame can take bits 5
-and 6 in place of reading ``SAT_FLAGS`` and ``RANGE_ERRORS`` (step 6 of Driving a
-frame), and still reads those two to learn which grid saturated and how many atoms
-were out of range.
+Both grades take the same GDS, LEF, netlist, SPEF and Liberty views. Only the
+functional constraints differ, so each level's folder holds one functional SDC
+for each grade, with the grade set in the file, beside one shift SDC for both
+grades (``ljpme_spreader.shift.sdc``, ``ljpme_partition.shift.sdc``). The Liberty
+views at SS, TT and FF are one set for both grades, because the clock period does
+not enter their arcs and checks. Time the block with the SDC of the grade that you
+deliver.
+
+=========== ======================================================================
+Grade       Functional SDC
+=========== ======================================================================
+1.0 GHz     ``ljpme_spreader.func_1000.sdc``, ``ljpme_partition.func_1000.sdc``
+1.1 GHz     ``ljpme_spreader.func_1100.sdc``, ``ljpme_partition.func_1100.sdc``
+=========== ======================================================================
 
 ============ ======================================= =================================================
 View         Levels                                  Written from
@@ -255,14 +275,14 @@ Liberty      top and partition, at SS, TT and FF     the routed database with it
 netlist      top and partition                       the routed database
 SPEF         top and partition                       extraction of the routed database, one set of RC
                                                      rules for every corner
-SDC          top and partition, ``func`` and         the constraints of each mode
-             ``shift``
+SDC          top and partition, ``func`` for each    the constraints of each mode, the
+             grade and ``shift``                     functional ones with the grade set
 H-tree       top                                     ``flow/ljpme_spreader/htree.tcl``
 ============ ======================================= =================================================
 
 The Liberty views leave out the driving cells of the SDC, which the model would
 otherwise count into every arc. Flat timing of the block uses the top netlist with
-the partition netlists and the SPEF of both levels.
+the partition netlists, the SPEF of both levels and the SDC of the grade.
 
 The SRAM macros have typical-only timing views, derated by 10% at the slow and
 fast corners. So every arc, check and slack that runs through an SRAM is an

@@ -8,8 +8,9 @@ included). One set of fourth-order B-spline weights serves all seven grids, each
 grid with its own coefficient from the atom's type. When a frame is complete the
 spreader streams the grids to the FFT block and clears them as they are read.
 
-The design is built in ASAP7 at 1.0 GHz as one top level, ``ljpme_spreader``,
-holding four identical hardened partitions, ``ljpme_partition``. It is planned at
+The design is built in ASAP7 as one top level, ``ljpme_spreader``, holding four
+identical hardened partitions, ``ljpme_partition``, and one layout of each level
+serves two speed grades, 1.0 GHz and 1.1 GHz. It is planned at
 about 123,000 placed cells and 35 SRAMs: 11,000 cells and 3 macros at the top, and
 28,000 cells and 8 macros in each partition. The cell counts are estimates until
 synthesis gives them. The top's estimate predates the exact weight generator
@@ -46,21 +47,31 @@ u_part_se    1           0           east, south
 u_part_ne    1           1           east, north
 ============ =========== =========== ==============
 
-============= ===================== ========= ==========================================
-Clock         Ports                 Period    Use
-============= ===================== ========= ==========================================
-``core_clk``  top and partition     1.0 ns    everything except the AXI4-Lite slave
-``axi_clk``   top only              2.0 ns    AXI4-Lite slave and its registers
-============= ===================== ========= ==========================================
+============= ===================== ========== ========== ==========================================
+Clock         Ports                 1.0 GHz    1.1 GHz    Use
+============= ===================== ========== ========== ==========================================
+``core_clk``  top and partition     1,000 ps   909 ps     everything except the AXI4-Lite slave
+``axi_clk``   top only              2,000 ps   1,818 ps   AXI4-Lite slave and its registers
+scan shift    both clock ports      10 ns      10 ns      ``shift`` mode
+============= ===================== ========== ========== ==========================================
 
-``core_clk`` is the DFI clock of the DDR5-4000 controllers at 1:2. ``axi_clk`` is
-synchronous to it and its rising edges coincide with every other rising edge of
-``core_clk``. No clock is asynchronous, so the crossings between the two domains
-are timed as single-cycle paths and carry no synchronizer.
+Each level has one layout for both grades. It is built and closed at 1.1 GHz and
+signed off at 1.0 GHz and at 1.1 GHz, so that both parts are the same GDS. The
+functional constraints of both levels read the grade from ``GRADE_MHZ`` (1100 or
+1000), which the flow sets to 1100 unless it is given, and each sign-off
+configuration sets its own. The core period is 10^6 / ``GRADE_MHZ`` ps rounded to
+the picosecond, and ``axi_clk`` has twice that period at either grade.
 
-Two modes are signed off:
+At 1.0 GHz ``core_clk`` is the DFI clock of the DDR5-4000 controllers at 1:2.
+``axi_clk`` is synchronous to it and its rising edges coincide with every other
+rising edge of ``core_clk``. No clock is asynchronous, so the crossings between
+the two domains are timed as single-cycle paths and carry no synchronizer.
+``axi_clk`` keeps half the core's rate at 1.1 GHz too, because a 500 MHz bus beside
+a 1.1 GHz core would be asynchronous to it (design review, finding V2).
 
-* ``func``, with both clocks at their functional periods.
+Two modes are signed off at each grade:
+
+* ``func``, with both clocks at the grade's periods.
 * ``shift``, scan shift at 100 MHz (10 ns on both clock ports) with ``scan_en`` at 1
   by case analysis. Every clock gate then passes the clock. Each partition has 8
   chains and the top has 4, so the top has 36 scan inputs and outputs.
@@ -588,6 +599,40 @@ logic, or about 195,000 placed cells for the block. Neither level was padded or
 cut to meet the estimate. The specification's limits plan 56,000 synthesized
 cells for a partition and 22,000 for the top, and allow 1.5 times as many.
 
+Cost goals of release 2.0
+-------------------------
+
+Release 2.0 closes one layout of each level at 1.1 GHz, and its goals cap what
+that closure may cost at both grades (design review, finding V4). Standard-cell
+area and placed cells may each rise at most 5% over release 1.3, with cell counts
+rounded down. Power on the sustained workload is capped on the logic alone: the
+SRAMs' fixed estimates stay as they are, the rest of release 1.4's power may rise
+5%, and the 1.1 GHz cap is 1.1 times the 1.0 GHz one.
+
+====================================== ============== ===============
+Figure                                 Partition      Top, or block
+====================================== ============== ===============
+standard-cell area, release 1.3        5,303.5 um²    4,131.1 um²
+area goal, both grades                 5,568.7 um²    4,337.7 um²
+placed cells, release 1.3              42,262         25,034
+placed cell goal, both grades          44,375         26,285
+power, release 1.4                     46.74 mW       199.70 mW
+SRAMs' fixed estimate at 1.0 GHz       32.0 mW        135.0 mW
+logic power, release 1.4               14.74 mW       64.70 mW
+power goal at 1.0 GHz                  47.5 mW        202.9 mW
+power goal at 1.1 GHz                  52.2 mW        223.2 mW
+====================================== ============== ===============
+
+The area and cell counts are those of runs p22c, t14h and s16, and the power that
+of runs s17 and e01. The top's column holds its own cells and the block's power.
+The SRAMs' estimate is 4.0 mW for each of the 33 ``fakeram_256x128`` (eight in a
+partition) and 1.5 mW for each of the two ``fakeregfile_64x64``. At 1.1 GHz the
+estimates are 4.4 mW and 1.65 mW, which gives 35.2 mW for a partition and 148.5 mW
+for the block. The 1.0 GHz goals rise above those of release 1.3 (partition
+5,373.7 um², 42,920 cells and 47.0 mW, top 4,146.8 um² and 25,090 cells, block
+200.0 mW), because the same layout is closed at 1.1 GHz. The goals stand in the
+sign-off configurations of both grades and were set before the runs.
+
 
 Floorplan
 =========
@@ -913,6 +958,9 @@ includes them in every expected ``STATUS`` value, and reads ``STATUS`` in the
 cycles of a core reset taken with both flags set. Each mutant of the changed RTL
 line is a fault of the ECO's sign-off configuration, which the bench must catch.
 
+From release 2.0 bits 5 and 6 are in the RTL and the testbench, and release 1.4's
+ECO is built only from its own commit, ``0d1f0f9``.
+
 Budgets
 =======
 
@@ -954,22 +1002,22 @@ The banks are fully booked, so the add cannot take a second cycle. The path runs
 from the SRAM clock through the read data, the forwarding select and a 32-bit
 saturating add into the sum register, under the 25% SLVT cap.
 
-=============================================== ============ ==========
-Item                                            ps           Status
-=============================================== ============ ==========
-clock period                                    1000
-setup uncertainty                               -30          limit
-SRAM clock to read data, typical view           218          Liberty
-10% derate of the typical view at SS            22           estimate
-wire from the macro pins into the channel       40           budget
-forwarding select (one AO22 level)              30           budget
-32-bit prefix adder                             250          budget
-overflow detect and clamp select                80           budget
-OCV, 5% of the cell delays above                30           budget
-flop setup                                      30           budget
-sum of the path                                 700
-margin                                          270
-=============================================== ============ ==========
+=============================================== ========== ========== ==========
+Item, ps                                        1.0 GHz    1.1 GHz    Status
+=============================================== ========== ========== ==========
+clock period                                    1000       909
+setup uncertainty                               -30        -30        limit
+SRAM clock to read data, typical view           218        218        Liberty
+10% derate of the typical view at SS            22         22         estimate
+wire from the macro pins into the channel       40         40         budget
+forwarding select (one AO22 level)              30         30         budget
+32-bit prefix adder                             250        250        budget
+overflow detect and clamp select                80         80         budget
+OCV, 5% of the cell delays above                30         30         budget
+flop setup                                      30         30         budget
+sum of the path                                 700        700
+margin                                          270        179
+=============================================== ========== ========== ==========
 
 The SRAM's timing model is typical only, so every figure that rests on it is an
 estimate, and the derate stands in for the missing slow corner. The placed
@@ -978,6 +1026,14 @@ estimated wires, and the routed partitions of runs p19 and p20 with 11.7 ps and
 12.8 ps at SS (sign-off runs s02 and s12). The lanes'
 multipliers (16 x 16, 32 x 16 and seven 12 x 48 with rounding) are spread over
 the lane's 5 stages to fit the same period.
+
+At 909 ps the estimate still leaves 179 ps, but the measured slack does not follow
+it. Release 1.3's partition signs off at 1 ns with +22.9 ps at SS (run s18), and
+its worst paths are this add from the SRAM read data and the paths from the banks
+to the readout, so at 909 ps the same paths miss by about 68 ps. The gap by path
+class comes from release 1.3's routed layouts timed at 909 ps (run record s20), and
+the 1.1 GHz closure is planned from that run, not from the table (design review,
+finding V1).
 
 Hold at the partition boundaries
 --------------------------------
@@ -1020,23 +1076,58 @@ corner and 70 ps at the slow one. On the routed top of run t12 the mean arrivals
 of the strips and the partitions lie within 12.8 ps at SS (run s12), and the neighbor paths
 meet hold at both corners (README, targets table).
 
-Setup across the same boundaries is shared as 550 ps of input delay and 500 ps of
-output delay at the partition ports, which leaves the partition 420 ps from an
-input pin to its register and 470 ps from a register to an output pin, and 80 ps
-for the channel and the skew at the slow corner (57 ps estimated).
+Setup across the same boundaries is shared out in shares of the period at the
+partition ports, each rounded to the picosecond: 55% of input delay and 50% of
+output delay, and 60% and 70% at the scan inputs and outputs. After the 30 ps setup
+uncertainty they leave the partition the windows below, and the period less the
+uncertainty and both windows is left for the channel and the skew at the slow corner
+(57 ps estimated). The hold budgets above do not scale with the period and are the
+same at both grades.
+
+================================================ ========== ==========
+Item, slow corner, ps                            1.0 GHz    1.1 GHz
+================================================ ========== ==========
+clock period                                     1000       909
+input delay, 55%                                 550        500
+output delay, 50%                                500        455
+input pin to register                            420        379
+register to output pin                           470        424
+left for the channel and the skew                80         76
+scan input delay, 60%                            600        545
+scan output delay, 70%                           700        636
+================================================ ========== ==========
+
+Top port windows
+----------------
+
+The top's port budgets are the neighbors' and stay in ns at both grades
+(Integration notes, section Port budgets), so the window left inside the top
+after the budget and the 30 ps setup uncertainty shrinks by the 91 ps of the
+period. Budgets scaled with the period would leave the neighbors less time than
+their own timing needs (design review, finding V2).
+
+================================================ ========== ========== ==========
+Ports, slow corner                               Budget     1.0 GHz    1.1 GHz
+================================================ ========== ========== ==========
+west port and ``core_rst_n``                     450 ps     520 ps     429 ps
+east port                                        400 ps     570 ps     479 ps
+AXI4-Lite and ``axi_rst_n``, on ``axi_clk``      1.0 ns     970 ps     788 ps
+scan, functional mode                            450 ps     520 ps     429 ps
+================================================ ========== ========== ==========
 
 Static IR drop
 --------------
 
 The 2.5% limit per rail is shared between the levels, since their drops add:
-1.5% for the top and 1.0% for the partition. The
-analysis takes 4 mW for each ``fakeram_256x128`` and 1.5 mW for each
-``fakeregfile_64x64`` at full activity (estimates), and the cells' power from the
-activity of the sustained workload.
+1.5% for the top and 1.0% for the partition. At 1.0 GHz the analysis takes 4 mW
+for each ``fakeram_256x128`` and 1.5 mW for each ``fakeregfile_64x64`` at full
+activity (estimates), and 1.1 times as much at 1.1 GHz (section Size). It takes the
+cells' power from the activity of the sustained workload.
 
 At the top, each partition is a load of its eight SRAMs (32 mW) and its cells.
-Sign-off counts each ``ljpme_partition`` at the power of its own sign-off run
-(46.6 mW in run s12, from the sustained workload, SRAMs included), and draws it
+Sign-off counts each ``ljpme_partition`` at the power of its own sign-off run at
+the same grade (46.6 mW in run s12 at 1.0 GHz, from the sustained workload, SRAMs
+included), and draws it
 from the partition's M5 supply pins at their middle height. The top's grid
 therefore carries a VSS and VDD strap pair on M6 astride that line and an M8
 pair centred on it, with M7 straps over the partitions twice as dense as the
