@@ -280,7 +280,8 @@ clocking and its budgets, which gave V1 to V5.
        409 ps at the west port, 364 ps at the east port and 909 ps on
        AXI4-Lite. The neighbors' timing is their own and does not scale. A
        streamer that drives ``atom_valid`` at 450 ps into a top closed to a
-       470 ps window misses setup by 41 ps.
+       470 ps window with a 460 ps path arrives at 910 ps, 31 ps after the
+       879 ps that the period less the uncertainty allows.
      - serious
      - The 1.1 GHz limits keep the port budgets in ns (west and scan 450 ps,
        east 400 ps, AXI4-Lite 1.0 ns), so the windows inside the top shrink by
