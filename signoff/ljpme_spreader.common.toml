@@ -48,6 +48,26 @@ fails = "bench"
 patch = "tests/faults/odd_atom_slot.patch"
 fails = "bench"
 
+# the STATUS read after an AXI reset alone with both flags set
+[[fault]]
+patch = "tests/faults/status_after_axi_reset.patch"
+fails = "bench"
+
+# the idle STATUS read after both resets with both flags set
+[[fault]]
+patch = "tests/faults/status_after_both_resets.patch"
+fails = "bench"
+
+# the STATUS read after a SAT_FLAGS clear racing the last events
+[[fault]]
+patch = "tests/faults/status_race_clear.patch"
+fails = "bench"
+
+# the STATUS reads of the random runs after a clear of some of the set flags
+[[fault]]
+patch = "tests/faults/status_partial_clear.patch"
+fails = "bench"
+
 # directed products on the rounding ties and the sticky bit
 [[extra_bench]]
 top = "ljpme_ties_tb"
