@@ -83,3 +83,4 @@ s18,ljpme_partition,final,22.9,0.0,13.6,,0,5303.5,56.9,release 1.3 at 01dee61 fr
 s18,ljpme_spreader,final,5.3,0.0,12.3,,0,4131.1,87.4,release 1.3 at 01dee61 from a fresh clone; make signoff RELEASE=1; SIGNOFF PASS with the release bars; own checks and their faults pass
 e01,ljpme_spreader_eco,final,5.3,0.0,12.3,,0,4131.1,87.4,release 1.4 ECO of t14h: STATUS bits 5 and 6 on 8 spares; 24 nets rerouted; no cell changed; whole sign-off with --record; SIGNOFF PASS
 s19,ljpme_spreader_eco,final,5.3,0.0,12.3,,0,4131.1,87.4,release 1.4 at 0d1f0f9 from a fresh clone; make signoff RELEASE=1 rebuilds 1.3 and applies the ECO; SIGNOFF PASS at all three configurations with the release bars; own checks and faults pass
+f03,ljpme_spreader,bench,,,,,,,,four broken RTL copies for the STATUS reads around resets and clears (U4); each fails the bench at its read; the partial clear only in random runs 1 and 2; faults 25 of 25 caught
