@@ -85,3 +85,4 @@ e01,ljpme_spreader_eco,final,1000,5.3,0.0,12.3,,0,4131.1,87.4,release 1.4 ECO of
 s19,ljpme_spreader_eco,final,1000,5.3,0.0,12.3,,0,4131.1,87.4,release 1.4 at 0d1f0f9 from a fresh clone; make signoff RELEASE=1 rebuilds 1.3 and applies the ECO; SIGNOFF PASS at all three configurations with the release bars; own checks and faults pass
 s20,ljpme_partition,final,1100,-64.2,-13870.0,13.6,,,5303.5,56.9,release 1.3 partition p22c timed at 909 ps by sign-off's timing group; 478 of 6833 endpoints miss; worst in the lanes
 s20,ljpme_spreader,final,1100,-85.7,-8744.0,12.3,,,4131.1,87.4,release 1.3 top t14h timed at 909 ps; 267 of 13976 endpoints miss; worst atom_valid through five hold cells; flat -84.6 ps over 2343 endpoints
+f03,ljpme_spreader,bench,1000,,,,,,,,four broken RTL copies for the STATUS reads around resets and clears (U4); each fails the bench at its read; the partial clear only in random runs 1 and 2; faults 25 of 25 caught
