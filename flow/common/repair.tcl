@@ -42,3 +42,62 @@ proc worst_hold_to {pins scene} {
   set paths [find_timing_paths -path_delay min -to $pins -scene $scene]
   return [get_property [lindex $paths 0] slack]
 }
+
+# Swap SLVT cells to their LVT twins, most setup slack first, until SLVT is at most the given share of the cells
+# The twins share the footprint, so nothing moves and the area stays. Each batch is timed again before the next,
+# so that cells on one path do not all take the slack that each of them sees alone. Clock and spare cells stay.
+proc relax_slvt {share_max slack_min {batch 200}} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set standard 0
+  set slvt {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match TAPCELL* $master] || ![regexp {_ASAP7_75t_(R|L|SL)$} $master -> vt]} {
+      continue
+    }
+    incr standard
+    if {$vt eq "SL" && ![$inst isDoNotTouch] && ![string match clk* [$inst getName]]} {
+      lappend slvt $inst
+    }
+  }
+  set count [llength $slvt]
+  set allowed [expr {int($share_max * $standard)}]
+  set swapped 0
+  while {$count - $swapped > $allowed} {
+    set ranked {}
+    foreach inst $slvt {
+      if {![string match *_SL [[$inst getMaster] getName]]} {
+        continue
+      }
+      set slack {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set value [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+          if {$value ne "" && $value ne "INF" && ($slack eq "" || $value < $slack)} {
+            set slack $value
+          }
+        }
+      }
+      if {$slack ne "" && $slack > $slack_min} {
+        lappend ranked [list $inst $slack]
+      }
+    }
+    if {[llength $ranked] == 0} {
+      break
+    }
+    set take [expr {min($batch, $count - $swapped - $allowed)}]
+    foreach entry [lrange [lsort -real -decreasing -index 1 $ranked] 0 [expr {$take - 1}]] {
+      set inst [lindex $entry 0]
+      set twin [$db findMaster [regsub {_SL$} [[$inst getMaster] getName] {_L}]]
+      if {$twin ne "NULL"} {
+        $inst swapMaster $twin
+        incr swapped
+      }
+    }
+  }
+  set share [expr {100.0 * ($count - $swapped) / max(1, $standard)}]
+  puts [format "relax: %d SLVT cells made LVT, SLVT %.1f%% of %d cells, worst setup %.1f ps" $swapped $share \
+    $standard [sta::worst_slack -max -scene func_ss]]
+  return $swapped
+}

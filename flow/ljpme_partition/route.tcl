@@ -32,15 +32,17 @@ read_modes_by_corner
 set hold_margin 10
 set repair_rounds 3
 
-# Keep the repairs on the global routes to RVT and LVT, so that SLVT stays under a quarter of the cells
-# The clock tree stage leaves about 17% SLVT, and these repairs otherwise took it past 30%. The repair on
-# extracted wires, which changes few cells, may use SLVT again.
-set slvt_cells [get_lib_cells */*_ASAP7_75t_SL]
-set_dont_use $slvt_cells
+# Repair setup on the global routes by sizing alone, SLVT included, and then swap SLVT cells back to LVT where
+# slack allows, to keep SLVT under a quarter of the cells
+# At 909 ps, repair with buffering and RVT and LVT alone left the partition 1,010 cells and 165 um2 over its goals
+# (run p23). Sizing alone with SLVT free left 43,523 cells and 5,520 um2 at 31% SLVT, and the swap took it to 24%
+# at the same slack (run p24).
+set slvt_share_max 0.21
+set relax_slack_min 20.0
 
 for {set round 1} {$round <= $repair_rounds} {incr round} {
   global_route -start_incremental
-  repair_timing -setup
+  repair_timing -setup -skip_buffering
   repair_hold $hold_margin
   detailed_placement
   lassign [global_route_overflow 5_1_global -end_incremental] overflow adjusted_overflow
@@ -51,6 +53,7 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
     break
   }
 }
+relax_slvt $slvt_share_max $relax_slack_min
 check_placement -verbose
 global_connect
 
@@ -76,8 +79,8 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_route.drc.rpt -verbose 1
 
 # repair setup and hold on extracted wires, routing each round again
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-unset_dont_use $slvt_cells
 repair_routed $rules $hold_margin
+relax_slvt $slvt_share_max $relax_slack_min
 
 # count what the router leaves
 set drc_report $::env(REPORTS_DIR)/5_route.drc.rpt
