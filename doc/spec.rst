@@ -1028,12 +1028,15 @@ multipliers (16 x 16, 32 x 16 and seven 12 x 48 with rounding) are spread over
 the lane's 5 stages to fit the same period.
 
 At 909 ps the estimate still leaves 179 ps, but the measured slack does not follow
-it. Release 1.3's partition signs off at 1 ns with +22.9 ps at SS (run s18), and
-its worst paths are this add from the SRAM read data and the paths from the banks
-to the readout, so at 909 ps the same paths miss by about 68 ps. The gap by path
-class comes from release 1.3's routed layouts timed at 909 ps (run record s20), and
-the 1.1 GHz closure is planned from that run, not from the table (design review,
-finding V1).
+it. Release 1.3's partition signs off at 1 ns with +22.9 ps at SS (run s18), so
+its worst paths miss 909 ps by about 68 ps, and the 1.1 GHz closure is planned from
+release 1.3's routed layouts timed at 909 ps (run record s20), not from the table
+(design review, finding V1). That timing put the worst paths in the lanes, not
+here: the last stage's product from the sequencer's coefficient register missed by
+72.3 ps and the lane's first two stages by 62.9 ps, while this add missed by
+18.2 ps and the read data and bank sums into the readout by up to 39.3 ps, with the
+SRAMs clocked 30 ps ahead. From release 2.0 the partition is synthesized at 909 ps
+and its SRAMs are clocked 50 ps ahead (run record p24).
 
 Hold at the partition boundaries
 --------------------------------
