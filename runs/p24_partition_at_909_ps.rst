@@ -16,8 +16,8 @@ core of 194.99 x 150.12 um, which the netlist fills to 53.4%. Repair aimed 15 ps
 10 ps after the clock tree, and the SRAMs were hung 50 ps ahead of the registers in place of 30 ps.
 
 The partition met 909 ps: +5.3 ps at SS in the flow, and the sign-off command's timing group alone read setup
-+13.3 ps at SS and hold +12.1 ps at FF (``--only timing``). But it took 45,385 cells and 5,733.5 um², over the
-goals of 44,375 cells and 5,568.7 um². ``make cell-causes-partition`` put the excess in repair: 8,311 repair
++13.3 ps at SS and hold +12.1 ps at FF (``--only timing``). But it took 45,385 cells and 5,620.8 um² of standard cells (5,733.5 um² in the
+flow's figure, which counts the tap cells too), over the goals of 44,375 cells and 5,568.7 um². ``make cell-causes-partition`` put the excess in repair: 8,311 repair
 buffers and 227 um² of upsized cells, against 6,799 and 111 um² in release 1.3. Most of both came from the
 repair rounds on the global routes, which added 5,206 cells (release 1.3: 4,009) while SLVT was barred there,
 so that every SLVT cell that a round touched became a larger LVT or RVT cell and the share fell from 27.7% to
@@ -26,7 +26,8 @@ so that every SLVT cell that a round touched became a larger LVT or RVT cell and
 p24: sizing alone, then SLVT swapped back by slack
 --------------------------------------------------
 
-Three repairs of p23's global routes were tried from its clock tree database:
+Three repairs of p23's global routes were tried from its clock tree database. Areas in this record are the
+flow's, tap cells included; sign-off's cell area leaves them out and reads about 113 um² less.
 
 ====================================================  =======  ========  ===========  =======
 Repair on the global routes                           WNS ps   Cells     Area um²     SLVT
