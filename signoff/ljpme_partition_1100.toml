@@ -1,5 +1,9 @@
 include = ["signoff/ljpme_partition_1100.limits.toml", "signoff/ljpme_partition.common.toml"]
 
+# The workload runs at the grade's period, which the bench takes as a plusarg.
+[power]
+workload = "test=workload +period_ns=0.909"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ljpme_partition.func.sdc"]

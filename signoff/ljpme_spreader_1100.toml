@@ -11,6 +11,10 @@ lef = "$partition/views/ljpme_partition.lef"
 gds = "$partition/6_final.gds"
 lib = { slow = "$partition/views/ljpme_partition_ss.lib", typical = "$partition/views/ljpme_partition_tt.lib", fast = "$partition/views/ljpme_partition_ff.lib" }
 
+# The workload runs at the grade's period, which the bench takes as a plusarg.
+[power]
+workload = "test=workload +period_ns=0.909"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ljpme_spreader.func.sdc"]
