@@ -88,3 +88,4 @@ s20,ljpme_spreader,final,1100,-85.7,-8744.0,12.3,,,4131.1,87.4,release 1.3 top t
 f03,ljpme_spreader,bench,1000,,,,,,,,four broken RTL copies for the STATUS reads around resets and clears (U4); each fails the bench at its read; the partial clear only in random runs 1 and 2; faults 25 of 25 caught
 p23,ljpme_partition,final,1100,5.3,0.0,12.3,0,0,5733.5,58.0,synthesized at 909 ps; release 1.3 outline; repair margins 15 and 10 ps; SRAM lead 50 ps; sign-off timing +13.3 ps SS; 45385 cells over the goal
 p24,ljpme_partition,final,1100,13.6,0.0,12.7,0,0,5521.2,57.2,p23 with sizing alone on the global routes and SLVT swapped back to 21%; 43535 cells
+t15,ljpme_spreader,final,1100,26.9,0.0,12.8,0,0,4402.5,87.5,top over p24 synthesized at 909 ps; repair margins 15 and 10 ps kept through the area recovery; ECO hold-cell trim found nothing under 10 ps; 25331 cells; 1036 hold cells

@@ -15,6 +15,21 @@ ljpme_partition,setup_slack_ns,0.022915
 ljpme_partition,synth_cells,32285
 ljpme_partition,timed_endpoints,18122
 ljpme_partition,wire_length_um,474265
+ljpme_partition_1100,bench_cycles_per_atom,8
+ljpme_partition_1100,bench_readout_cycles,2048
+ljpme_partition_1100,bench_spread_done_cycles,31
+ljpme_partition_1100,cell_area_um2,5408.51
+ljpme_partition_1100,core_area_um2,29272.5
+ljpme_partition_1100,die_area_um2,30022.6
+ljpme_partition_1100,die_aspect,1.29468
+ljpme_partition_1100,excepted_endpoints,0
+ljpme_partition_1100,exceptions,1
+ljpme_partition_1100,hold_slack_ns,0.011547
+ljpme_partition_1100,period_ns,0.909
+ljpme_partition_1100,setup_slack_ns,0.020043
+ljpme_partition_1100,synth_cells,33709
+ljpme_partition_1100,timed_endpoints,18122
+ljpme_partition_1100,wire_length_um,485291
 ljpme_spreader,bench_cycles_per_atom,8
 ljpme_spreader,bench_readout_cycles,2048
 ljpme_spreader,bench_spread_done_cycles,31
