@@ -2,7 +2,7 @@ include = ["signoff/ljpme_partition_1100.limits.toml", "signoff/ljpme_partition.
 
 # The workload runs at the grade's period, which the bench takes as a plusarg.
 [power]
-workload = "test=workload +period_ns=0.909"
+workload = "+test=workload +period_ns=0.909 +verilator+error+limit+100"
 
 [[mode]]
 name = "func"

@@ -13,7 +13,7 @@ lib = { slow = "$partition/views/ljpme_partition_ss.lib", typical = "$partition/
 
 # The workload runs at the grade's period, which the bench takes as a plusarg.
 [power]
-workload = "test=workload +period_ns=0.909"
+workload = "+test=workload +period_ns=0.909 +verilator+error+limit+100"
 
 [[mode]]
 name = "func"
