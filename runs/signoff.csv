@@ -26,6 +26,7 @@ ljpme_partition_1100,excepted_endpoints,0
 ljpme_partition_1100,exceptions,1
 ljpme_partition_1100,hold_slack_ns,0.011547
 ljpme_partition_1100,period_ns,0.909
+ljpme_partition_1100,power_mw,51.4188
 ljpme_partition_1100,setup_slack_ns,0.020043
 ljpme_partition_1100,synth_cells,33709
 ljpme_partition_1100,timed_endpoints,18122
