@@ -89,3 +89,7 @@ f03,ljpme_spreader,bench,1000,,,,,,,,four broken RTL copies for the STATUS reads
 p23,ljpme_partition,final,1100,5.3,0.0,12.3,0,0,5733.5,58.0,synthesized at 909 ps; release 1.3 outline; repair margins 15 and 10 ps; SRAM lead 50 ps; sign-off timing +13.3 ps SS; 45385 cells over the goal
 p24,ljpme_partition,final,1100,13.6,0.0,12.7,0,0,5521.2,57.2,p23 with sizing alone on the global routes and SLVT swapped back to 21%; 43535 cells
 t15,ljpme_spreader,final,1100,26.9,0.0,12.8,0,0,4402.5,87.5,top over p24 synthesized at 909 ps; repair margins 15 and 10 ps kept through the area recovery; ECO hold-cell trim found nothing under 10 ps; 25331 cells; 1036 hold cells
+s21,ljpme_partition,final,1100,20.0,0.0,11.5,0,0,5408.5,57.2,p24 whole sign-off ljpme_partition_1100 with --record; SIGNOFF PASS; 51.42 mW; two earlier whole runs failed on the workload's period
+s21,ljpme_spreader,final,1100,27.2,0.0,12.1,0,0,4184.2,87.5,t15 whole sign-off ljpme_spreader_1100 with --record; SIGNOFF PASS; block 219.77 mW; 25 faults caught
+s21,ljpme_partition,final,1000,59.0,0.0,11.5,0,0,5408.5,57.2,p24 whole sign-off ljpme_partition with --record; SIGNOFF PASS; 46.86 mW
+s21,ljpme_spreader,final,1000,118.2,0.0,12.1,0,0,4184.2,87.5,t15 whole sign-off ljpme_spreader with --record; SIGNOFF PASS; block 200.30 mW; own checks pass at both grades
