@@ -56,7 +56,7 @@ Closed:
 - CI (`make ci`) passed on a fresh clone in 1,318 s beside other runs.
 
 Open:
-- The release run: one `make signoff RELEASE=1` from a fresh clone with the release bars on all four configurations, and `make handoff` of the same commit.
+- The release run: one `make signoff RELEASE=1` from a fresh clone with the release bars on all four configurations, and `make handoff` of the same commit. `make handoff`, which now writes each grade's functional SDC, has not run end to end on the new layouts.
 - The west input's capturing flops are still clocked up to 72 ps before the mean arrival that its budget counts from, so its path keeps four hold cells; it meets with +26.9 ps (run record t15).
 - The testbench's saturation test never clears some flags while others stay set, so the partial-clear check of `STATUS` is exercised only by the random runs (run record f03).
 
