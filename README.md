@@ -53,7 +53,7 @@ Closed:
 - The partition closed at 909 ps (run record p24): synthesis at 909 ps, release 1.3's outline kept, repair margins, the SRAMs clocked 50 ps ahead, and repair on the global routes by sizing with SLVT swapped back to 21% of the cells, which keeps it under its cell and area goals.
 - The top closed at 909 ps (run record t15), with repair margins kept through the area recovery and an ECO step that takes out hold cells that paths under 10 ps of setup no longer need.
 - Sign-off of the working build (run record s21): SIGNOFF PASS for all four configurations, every goal met, the own checks and their broken copies passing at both grades. Flat setup at SS is +13.2 ps at 1.1 GHz.
-- CI (`make ci`) passed on a fresh clone in 1,318 s beside other runs.
+- CI (`make ci`) passed on fresh clones of `3cb5653` (1,318 s, beside sign-off runs) and `5a260eb` (1,032 s).
 
 Open:
 - The release run: one `make signoff RELEASE=1` from a fresh clone with the release bars on all four configurations, and `make handoff` of the same commit. `make handoff`, which now writes each grade's functional SDC, has not run end to end on the new layouts.
