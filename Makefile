@@ -801,7 +801,7 @@ check-power-sources: $(TOP_DIR)/sources.toml
 # the whole sign-off: both levels from a clean checkout to GDS, the sign-off command on each, the partition first,
 # then the project's own checks, and each of them on a broken copy
 # 'make signoff RELEASE=1' applies the release bars, under which no item may be open.
-SIGNOFF_CORES = 8
+SIGNOFF_CORES = 12
 SIGNOFF_FLAGS = -j $(SIGNOFF_CORES) $(if $(filter 1,$(RELEASE)),--release)
 signoff: finish-partition views-partition gds-partition finish-top check-power-sources
 	signoff run signoff/$(PART)_1100.toml $(SIGNOFF_FLAGS)
