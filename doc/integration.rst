@@ -105,17 +105,24 @@ polls ``STATUS`` at the end of a frame learns from the same read whether it need
 them. ``SAT_FLAGS`` and ``RANGE_ERRORS`` still tell which grid saturated and how
 many atoms were out of range.
 
+The flags, and ``STATUS`` bits 5 and 6, gather every atom since they were last
+cleared. A frame whose records already wait in the FIFO is checked and spread
+from the previous frame's last READ packet on, before that frame's last beat, so
+to charge the flags to one frame, read and clear them after its last beat and
+before you arm the next frame.
+
 Arm the next frame once bit 1 of ``STATUS`` (armed) reads 0 again, which is as soon
 as the frame's first atom has been accepted. Its records then wait in the atom
 FIFO while the previous grid is read out. At 8 cycles an atom, a frame of n atoms
-takes about 8 n cycles to spread, at most 32 cycles to spread-done after its last
-atom, and 2,048 cycles to read out with ``grid_ready`` held high.
+takes about 8 n cycles to spread, and, when its last atom is accepted with the
+atom FIFO empty and no readout under way, at most 32 cycles to spread-done after
+it, and 2,048 cycles to read out with ``grid_ready`` held high.
 
 
 Clock tree
 ==========
 
-``core_clk`` enters on M5 at the north edge and runs to the H-tree root buffer at
+``core_clk`` enters on M7 at the north edge and runs to the H-tree root buffer at
 the crossing of the channels. The H-tree is drawn by ``flow/ljpme_spreader/htree.tcl``,
 which the top's clock stage reads: a trunk on M6 along the horizontal channel to a
 buffer under each column, and drops on M7 to the four partition clock pins. Every

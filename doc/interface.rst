@@ -49,9 +49,12 @@ A record is accepted at a rising edge of ``core_clk`` at which ``atom_valid`` an
 ``atom_ready`` are both high. Only accepted records count, so you may drop
 ``atom_valid`` or change ``atom_data`` between handshakes. ``atom_ready`` is low:
 
-* while ``core_rst_n`` is asserted and until the banks have been cleared,
+* from the second rising edge at which ``core_rst_n`` is low until the bank
+  clear has ended,
 * at a frame boundary while no frame length is armed,
 * when the atom FIFO and its show-ahead register hold 129 records.
+
+It is high otherwise.
 
 At most 128 records wait in the FIFO and one in the show-ahead register.
 
@@ -109,15 +112,21 @@ bits 1:0 are ignored. The response is OKAY (0) for a mapped address and DECERR
 (3) for an unmapped one, and a read of an unmapped address returns 0.
 
 The slave handles one write and one read at a time. The write address and data
-may come in either order or together. ``axi_awready`` and ``axi_wready`` fall
-when the address or data is taken and rise again in the cycle in which the
-write's response is raised, so the next write's address and data can be taken
-while that response waits. The next write acts only after the response has been
-taken. ``axi_arready`` stays low until the read data has been taken. A read
-returns the register as it stands in the second ``core_clk`` cycle after the edge
-of its address handshake, the cycle that ends at the next ``axi_clk`` edge. It
-therefore shows every event up to the ``core_clk`` edge between the two
-``axi_clk`` edges, and none at the second of them.
+may come in either order or together. ``axi_awready`` falls when the address is
+taken and ``axi_wready`` when the data is taken, and both rise again in the cycle
+in which the write's response is raised, so the next write's address and data can
+be taken while that response waits. The next write acts only after the response
+has been taken. ``axi_bvalid`` rises at most 10 ``core_clk`` cycles after the
+later of the write's address and data handshakes, or after the previous write's
+response has been taken if that is later: up to 10 for a ``TABLE_CMD`` that
+meets an atom's lookup, 4 for the other writes that reach into the core, and 2
+for the other registers.
+
+``axi_arready`` stays low until the read data has been taken. A read returns the
+register as it stands in the second ``core_clk`` cycle after the edge of its
+address handshake, the cycle that ends at the next ``axi_clk`` edge. It therefore
+shows every event up to the ``core_clk`` edge between the two ``axi_clk`` edges,
+and none at the second of them.
 
 Writes that reach into the core domain (``FRAME_ATOMS``, ``SAT_FLAGS``,
 ``RANGE_ERRORS`` with bit 31 set, ``TABLE_CMD``) are answered after the core has
@@ -162,7 +171,8 @@ does. Coefficients are 12-bit two's complement (Q1.11).
 * busy is high while the core is in reset or clearing, or from a frame's first
   accepted atom until its last beat has been taken at the east port.
 * armed is high while a ``FRAME_ATOMS`` length waits for the next frame.
-* spreading is high from a frame's first accepted atom to its ``grid_spread_done``.
+* spreading is high from a frame's first accepted atom through the cycle in
+  which its ``grid_spread_done`` is high.
 * reading out is high from the pop of the frame's last atom from the FIFO to the
   frame's last beat at the east port.
 * saturated (from release 1.4) is high while any flag of ``SAT_FLAGS`` is set. It
@@ -175,19 +185,25 @@ Bits 5 and 6 are read through the same path as ``SAT_FLAGS`` and ``RANGE_ERRORS`
 so a read of ``STATUS`` shows the flags as a read of those registers in the same
 cycle would.
 
+The flags, and ``STATUS`` bits 5 and 6, gather every atom since they were last
+cleared. A frame whose records already wait in the FIFO is checked and spread
+from the previous frame's last READ packet on, before that frame's last beat, so
+to charge the flags to one frame, read and clear them after its last beat and
+before you arm the next frame.
+
 ``STATUS`` in a core reset. From the first rising edge of ``core_clk`` at which
 ``core_rst_n`` is low, bits 0 and 4 are high and the other fields go on as
 before, so a read can show both (0x71 when the core is idle with both flags
 set, 0x73 with a frame armed as well). At the fourth such edge the arm, the
-frames and the flags are cleared, and from then on ``STATUS`` reads 0x11 up to
-the 260th rising edge at which ``core_rst_n`` is high, where the bank clear
-ends. From that edge it reads 0 until a frame is armed or a flag sets. An AXI
+frames, ``ATOM_COUNT``, ``FIFO_LEVEL`` and the flags are cleared, and from then
+on ``STATUS`` reads 0x11 up to the 260th rising edge at which ``core_rst_n`` is
+high, where the bank clear ends. From that edge it reads 0 until a frame is armed or a flag sets. An AXI
 reset alone clears only the arm, so the flags and bits 5 and 6 (from release
 1.4) stay as they were.
 
-Frame arming. A nonzero write of ``FRAME_ATOMS`` arms the next frame with that
-length, and a write of 0 disarms. The frame's first accepted atom consumes the arm,
-and the atom that completes the count is the frame's last. At a frame boundary
+Frame arming. A write with a nonzero length field arms the next frame with that
+length, and one whose length field is 0 disarms. The frame's first accepted atom
+consumes the arm, and the atom that completes the count is the frame's last. At a frame boundary
 ``atom_ready`` stays low until a length is armed. Write ``FRAME_ATOMS`` once for
 each frame, while armed is 0 (a second write before the frame's first atom
 replaces the first). ``FRAME_ATOMS`` reads back the last value written.
@@ -222,7 +238,9 @@ resource.
        reads the old or the new entry, depending on which reached the table
        first. An atom accepted after the B response of ``TABLE_CMD`` = 1 sees
        the new entry. To change the table for a frame, wait for that response
-       before you write the frame's ``FRAME_ATOMS``.
+       before you write the frame's ``FRAME_ATOMS``. Atoms look up their entry
+       when they leave the atom FIFO, so change an entry that an earlier frame
+       uses only after that frame's ``grid_spread_done``.
    * - An AXI read and write of one register.
      - A read returns the register as it stands in the second ``core_clk`` cycle
        after the edge of its address handshake. A read whose address handshake
@@ -249,16 +267,22 @@ resource.
        within 4 cycles of the reset's start and stay low until the bank clear
        has ended. Records in the FIFO,
        including any accepted in those 4 cycles, the grid in flight and the
-       frame are lost, and the banks are cleared. A write already taken but not yet acted on is
-       answered OKAY without effect in the core. A table write is done in full
+       frame are lost, and the banks are cleared. A write whose turn to act
+       comes while the core is in reset or clears its banks is answered OKAY
+       without effect in the core. A write waiting behind a held response acts
+       when its turn comes after the clear. A table write is done in full
        or not at all. Reads are served throughout, and ``STATUS`` reads 0x11
        from the fourth edge of the reset until the bank clear has ended.
    * - ``axi_rst_n`` against an AXI transfer or a frame.
      - The slave drops its outstanding transfers and its ready and valid outputs
        are low during the reset. The core treats any pending request as absent,
        and the armed length is cleared, so you write ``FRAME_ATOMS`` again for
-       the next frame. A frame that is spreading or being read out goes on to
-       its end.
+       the next frame. A first atom accepted up to the first ``core_clk`` edge
+       after the first ``axi_clk`` edge at which ``axi_rst_n`` is low still takes
+       the armed length. No register shows in every case whether it did, so
+       with a frame armed, hold that frame's records back until the reset has
+       ended, or reset the core as well. A frame that is spreading or being
+       read out goes on to its end.
 
 Reset lengths and the first accesses after each reset are given in the specification
 (section Resets).

@@ -11,7 +11,9 @@ Release 1.4
 
 Release 1.4 adds two read-only bits to ``STATUS``, so that a driver that polls it for busy learns in the same
 read whether the frame is usable: bit 5 is high while any flag of ``SAT_FLAGS`` is set, and bit 6 while the
-flag of ``RANGE_ERRORS`` is set (Interface, section Registers). It is made the way a change after tape-out
+flag of ``RANGE_ERRORS`` is set (Interface, section Registers). The flags gather every atom since they were
+last cleared, so the bits speak for one frame only when the driver reads and clears the flags after that
+frame's last beat and before it arms the next. It is made the way a change after tape-out
 must be: release 1.3's RTL, testbench and scripts stay as they are, and the change is wired in the metal
 layers of release 1.3's routed top from its spare cells (specification, section Changes after sign-off). The
 partition is release 1.3's. The figures come from run e01, and run s19 signed off commit ``0d1f0f9`` from a

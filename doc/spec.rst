@@ -72,8 +72,9 @@ a 1.1 GHz core would be asynchronous to it (design review, finding V2).
 Two modes are signed off at each grade:
 
 * ``func``, with both clocks at the grade's periods.
-* ``shift``, scan shift at 100 MHz (10 ns on both clock ports) with ``scan_en`` at 1
-  by case analysis. Every clock gate then passes the clock. Each partition has 8
+* ``shift``, scan shift at 100 MHz (10 ns on both clock ports), with ``scan_en``
+  free and its transitions timed at that rate. While ``scan_en`` is 1 every clock
+  gate passes the clock. Each partition has 8
   chains and the top has 4, so the top has 36 scan inputs and outputs.
 
 
@@ -443,9 +444,9 @@ Frames
 A frame is as long as the host says in ``FRAME_ATOMS``. The record itself carries
 no frame marker.
 
-* Each nonzero write of ``FRAME_ATOMS`` arms one frame with that length. A later
-  write before that frame's first atom replaces the length, and a write of 0
-  disarms.
+* Each write of ``FRAME_ATOMS`` with a nonzero length field arms one frame with
+  that length. A later write before that frame's first atom replaces the length,
+  and one whose length field is 0 disarms.
 * At a frame boundary ``atom_ready`` stays low until a length is armed.
 * The frame's first accepted atom consumes the arm and loads the atom count. The
   atom that completes the count is marked last in the FIFO word.
@@ -509,6 +510,14 @@ What ``axi_rst_n`` does alone:
   low after the third ``axi_clk`` edge at which ``axi_rst_n`` is low.
 * ``FRAME_ATOMS``, ``TABLE_INDEX`` and ``TABLE_DATA`` return to 0 and the arm is
   cleared. The core treats the AXI side as idle.
+* A first atom accepted up to the first ``core_clk`` edge after the first
+  ``axi_clk`` edge at which ``axi_rst_n`` is low still takes the armed length, and
+  its frame runs to its end. From the next ``core_clk`` edge the arm is cleared.
+  ``STATUS`` armed reads 0 either way, and ``ATOM_COUNT`` and the other ``STATUS``
+  bits may show the previous frame, so no register shows in every case whether
+  the armed frame started. A host that resets the AXI side alone with a frame
+  armed holds that frame's records back until the reset has ended, or resets the
+  core as well, which ends every frame.
 * The frame in progress spreads and is read out to its end, and the next frame
   waits at its boundary until ``FRAME_ATOMS`` is written again.
 * The slave's ready outputs rise after the third ``axi_clk`` edge at which
@@ -903,7 +912,10 @@ Release 1.4: STATUS summary bits
 --------------------------------
 
 A driver polls ``STATUS`` for busy at the end of every frame. Bits 5 and 6 tell
-it in the same read whether the frame is usable (Interface, section Registers).
+it in the same read whether the frame is usable, when it arms the next frame only
+after that read: they gather every atom since the flags were last cleared, and
+with frames overlapped busy does not fall between them (Interface, section
+Registers).
 The read multiplexer of the AXI slave returns ``{25'd0, range_flag, |sat_flags,
 status}`` for ``STATUS`` in place of ``{27'd0, status}``. The slave already
 receives ``sat_flags`` and ``range_flag`` for their own registers, so no port
@@ -968,7 +980,8 @@ Spread-done latency
 -------------------
 
 The figure is the cycle in which ``grid_spread_done`` is high minus the cycle in
-which the last atom was accepted, with the atom FIFO empty at that acceptance.
+which the last atom was accepted, with the atom FIFO empty at that acceptance and
+the previous frame's last READ packet issued.
 The specification's limit is 32 cycles at ``LANES`` = 2.
 
 ============================================================= ========== ==========
@@ -991,9 +1004,10 @@ late for parity, in a + 1. The last atom then finds the show-ahead register
 busy, goes through the FIFO SRAM (valid in a + 4), and is popped in its slot
 8 cycles after the previous pop, for 31 cycles, one within the limit of 32.
 
-At ``LANES`` = 1 the same steps give 31 cycles with a free slot and 47 in the worst
-case (the slot comes 16 cycles after the previous pop and the partition's done
-latency is 24), above the 40 cycles that the requirements accept at one lane.
+At ``LANES`` = 1 the same steps give 31 cycles with a free slot, or 32 when the
+slot's parity costs a cycle, and 47 in the worst case (the slot comes 16 cycles
+after the previous pop and the partition's done latency is 24), above the 40
+cycles that the requirements accept at one lane.
 
 Critical path of the bank add
 -----------------------------
