@@ -93,3 +93,7 @@ s21,ljpme_partition,final,1100,20.0,0.0,11.5,0,0,5408.5,57.2,p24 whole sign-off 
 s21,ljpme_spreader,final,1100,27.2,0.0,12.1,0,0,4184.2,87.5,t15 whole sign-off ljpme_spreader_1100 with --record; SIGNOFF PASS; block 219.77 mW; 25 faults caught
 s21,ljpme_partition,final,1000,59.0,0.0,11.5,0,0,5408.5,57.2,p24 whole sign-off ljpme_partition with --record; SIGNOFF PASS; 46.86 mW
 s21,ljpme_spreader,final,1000,118.2,0.0,12.1,0,0,4184.2,87.5,t15 whole sign-off ljpme_spreader with --record; SIGNOFF PASS; block 200.30 mW; own checks pass at both grades
+s22,ljpme_partition,final,1100,20.0,0.0,11.5,0,0,5408.5,57.2,release run from a fresh clone of ec85cd7; ljpme_partition_1100 SIGNOFF PASS with the release bars; record 18 of 18; 51.42 mW
+s22,ljpme_partition,final,1000,59.0,0.0,11.5,0,0,5408.5,57.2,release run from a fresh clone of ec85cd7; ljpme_partition SIGNOFF PASS with the release bars; record 18 of 18; 46.86 mW
+s22,ljpme_spreader,final,1100,27.2,0.0,12.1,0,0,4184.2,87.5,release run from a fresh clone of ec85cd7; ljpme_spreader_1100 SIGNOFF PASS with the release bars; faults 25 of 25; block 219.77 mW
+s22,ljpme_spreader,final,1000,118.2,0.0,12.1,0,0,4184.2,87.5,release run from a fresh clone of ec85cd7; ljpme_spreader SIGNOFF PASS with the release bars; faults 25 of 25; block 200.30 mW; own checks pass at both grades; make handoff of the same commit passed
