@@ -53,7 +53,7 @@ Closed:
 - The partition closed at 909 ps (run record p24): synthesis at 909 ps, release 1.3's outline kept, repair margins, the SRAMs clocked 50 ps ahead, and repair on the global routes by sizing with SLVT swapped back to 21% of the cells, which keeps it under its cell and area goals.
 - The top closed at 909 ps (run record t15), with repair margins kept through the area recovery and an ECO step that takes out hold cells that paths under 10 ps of setup no longer need.
 - Sign-off of the working build (run record s21): SIGNOFF PASS for all four configurations, every goal met, the own checks and their broken copies passing at both grades. Flat setup at SS is +13.2 ps at 1.1 GHz.
-- CI (`make ci`) passed on fresh clones of `3cb5653` (1,318 s, beside sign-off runs) and `5a260eb` (1,032 s).
+- CI (`make ci`) passed on fresh clones of `3cb5653` (1,318 s, beside sign-off runs), `5a260eb` (1,032 s) and `3207d19` (709 s).
 - The release run (run record s22): one `make signoff RELEASE=1` from a fresh clone of `ec85cd7` rebuilt both levels from synthesis to GDS and gave SIGNOFF PASS with the release bars for `ljpme_partition_1100`, `ljpme_partition`, `ljpme_spreader_1100` and `ljpme_spreader`, each record check comparing 18 of 18 figures with run s21's, and the own checks and each of their seven broken copies passed at both grades (2 h 2 min). `make handoff` of the same commit in the same clone wrote each level's views with its functional SDC for each grade and its shift SDC.
 
 Open:
