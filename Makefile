@@ -334,6 +334,46 @@ handoff: finish-top views-partition $(TOP_HANDOFF_VIEW_DIR)/$(TOP).lef \
 	@cd $(HANDOFF_DIR) && find . -type f -not -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	@echo "handoff: $(HANDOFF_DIR)"; cat $(HANDOFF_DIR)/SHA256SUMS
 
+# One set of views for both grades: each level's Liberty written again with its constraints read at
+# VIEWS_OTHER_GRADE, one corner a session, and compared byte for byte with the views above, which are written at
+# GRADE_MHZ. The top's are written over the partition's views of GRADE_MHZ, so the partition's come first.
+# VIEWS_PART_SDC is the partition's model SDC; views-grades-fault keeps the driving cell in it, which the model
+# counts into every arc, so that the comparison must fail.
+VIEWS_OTHER_GRADE ?= 1000
+VIEWS_PART_SDC ?= $(PART_DIR)/abstract.sdc
+VIEWS_GRADE_DIR ?= $(BUILD)/views_grade/$(VIEWS_OTHER_GRADE)
+define compare_view
+if cmp -s $(1) $(2); then echo "views: $(notdir $(1)) at $(VIEWS_OTHER_GRADE) MHz equals the view at $(GRADE_MHZ) MHz"; \
+	  else echo "views: $(notdir $(1)) at $(VIEWS_OTHER_GRADE) MHz differs from the view at $(GRADE_MHZ) MHz"; exit 1; fi
+endef
+
+views-grades: NUM_CORES = $(PART_THREADS)
+views-grades: views-partition $(foreach corner,$(CORNER_NAMES),$(TOP_HANDOFF_VIEW_DIR)/$(TOP)_$(corner).lib)
+	@rm -rf $(VIEWS_GRADE_DIR)
+	@mkdir -p $(VIEWS_GRADE_DIR)/$(PART) $(VIEWS_GRADE_DIR)/$(TOP)
+	@for corner in $(CORNER_NAMES); do \
+	  $(PART_VIEW_ENV) GRADE_MHZ=$(VIEWS_OTHER_GRADE) VIEW_SDC=$(VIEWS_PART_SDC) CORNERS=$$corner \
+	    VIEW_DIR=$(VIEWS_GRADE_DIR)/$(PART) $(LAYOUT) -log $(VIEWS_GRADE_DIR)/$(PART)/views_$$corner.log \
+	    flow/common/views.tcl > /dev/null || { tail -20 $(VIEWS_GRADE_DIR)/$(PART)/views_$$corner.log; exit 1; }; \
+	  $(call compare_view,$(PART_VIEW_DIR)/$(PART)_$$corner.lib,$(VIEWS_GRADE_DIR)/$(PART)/$(PART)_$$corner.lib); \
+	done
+	@for corner in $(CORNER_NAMES); do \
+	  $(TOP_HANDOFF_ENV) GRADE_MHZ=$(VIEWS_OTHER_GRADE) CORNERS=$$corner VIEW_DIR=$(VIEWS_GRADE_DIR)/$(TOP) \
+	    $(LAYOUT) -log $(VIEWS_GRADE_DIR)/$(TOP)/views_$$corner.log flow/common/views.tcl > /dev/null \
+	    || { tail -20 $(VIEWS_GRADE_DIR)/$(TOP)/views_$$corner.log; exit 1; }; \
+	  $(call compare_view,$(TOP_HANDOFF_VIEW_DIR)/$(TOP)_$$corner.lib,$(VIEWS_GRADE_DIR)/$(TOP)/$(TOP)_$$corner.lib); \
+	done
+	@echo "views: one set serves $(GRADE_MHZ) and $(VIEWS_OTHER_GRADE) MHz"
+
+views-grades-fault:
+	@mkdir -p $(BUILD)/views_grade
+	@if $(MAKE) --no-print-directory -s views-grades VIEWS_PART_SDC=$(PART_SDC) VIEWS_GRADE_DIR=$(BUILD)/views_grade/fault \
+	  > $(BUILD)/views_grade/fault.log 2>&1; then echo "views: the comparison passed a view written with the driving cell"; exit 1; fi
+	@grep "differs from" $(BUILD)/views_grade/fault.log || { echo "views: no view differed"; tail -5 $(BUILD)/views_grade/fault.log; exit 1; }
+	@echo "views: caught the partition's view written with the driving cell"
+
+.PHONY: views-grades views-grades-fault
+
 .PHONY: handoff
 
 # pictures from DEF
