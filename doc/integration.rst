@@ -260,8 +260,10 @@ functional constraints differ, so each level's folder holds one functional SDC
 for each grade, with the grade set in the file, beside one shift SDC for both
 grades (``ljpme_spreader.shift.sdc``, ``ljpme_partition.shift.sdc``). The Liberty
 views at SS, TT and FF are one set for both grades, because the clock period does
-not enter their arcs and checks. Time the block with the SDC of the grade that you
-deliver.
+not enter their arcs and checks: written again with the constraints read at
+1.0 GHz, each level's views at each corner equal those written at 1.1 GHz byte for
+byte (``make views-grades``, run record s22). Time the block with the SDC of the
+grade that you deliver.
 
 =========== ======================================================================
 Grade       Functional SDC

@@ -73,5 +73,24 @@ Hand-off views
 SDC for each grade (``NAME.func_1100.sdc``, ``NAME.func_1000.sdc``) and its shift SDC, and the H-tree script,
 with ``SHA256SUMS``. The two functional SDCs of each level differ only in the line ``set grade_mhz``.
 
-What this is not: the Liberty views are one set for both grades, written from the layout's extraction, and
-two views written at different grades were not compared.
+One set of views for both grades
+--------------------------------
+
+The Liberty views are written with the constraints read at ``GRADE_MHZ`` = 1100. After the run,
+``make views-grades`` of commit ``643502e`` (which adds the target after the release commit, and changes no
+stage) in the same clone wrote each level's views again with the constraints read at 1000, one corner a
+session, without rebuilding any stage, and each equals the hand-off view byte for byte::
+
+  views: ljpme_partition_ss.lib at 1000 MHz equals the view at 1100 MHz
+  views: ljpme_partition_tt.lib at 1000 MHz equals the view at 1100 MHz
+  views: ljpme_partition_ff.lib at 1000 MHz equals the view at 1100 MHz
+  views: ljpme_spreader_ss.lib at 1000 MHz equals the view at 1100 MHz
+  views: ljpme_spreader_tt.lib at 1000 MHz equals the view at 1100 MHz
+  views: ljpme_spreader_ff.lib at 1000 MHz equals the view at 1100 MHz
+  views: one set serves 1100 and 1000 MHz
+
+``make views-grades-fault`` wrote the partition's views from its functional SDC with the driving cell kept,
+and the comparison failed at the first corner, as it must::
+
+  views: ljpme_partition_ss.lib at 1000 MHz differs from the view at 1100 MHz
+  views: caught the partition's view written with the driving cell

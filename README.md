@@ -54,11 +54,10 @@ Closed:
 - The top closed at 909 ps (run record t15), with repair margins kept through the area recovery and an ECO step that takes out hold cells that paths under 10 ps of setup no longer need.
 - Sign-off of the working build (run record s21): SIGNOFF PASS for all four configurations, every goal met, the own checks and their broken copies passing at both grades. Flat setup at SS is +13.2 ps at 1.1 GHz.
 - CI (`make ci`) passed on fresh clones of `3cb5653` (1,318 s, beside sign-off runs), `5a260eb` (1,032 s) and `3207d19` (709 s).
-- The release run (run record s22): one `make signoff RELEASE=1` from a fresh clone of `ec85cd7` rebuilt both levels from synthesis to GDS and gave SIGNOFF PASS with the release bars for `ljpme_partition_1100`, `ljpme_partition`, `ljpme_spreader_1100` and `ljpme_spreader`, each record check comparing 18 of 18 figures with run s21's, and the own checks and each of their seven broken copies passed at both grades (2 h 2 min). `make handoff` of the same commit in the same clone wrote each level's views with its functional SDC for each grade and its shift SDC.
+- The release run (run record s22): one `make signoff RELEASE=1` from a fresh clone of `ec85cd7` rebuilt both levels from synthesis to GDS and gave SIGNOFF PASS with the release bars for `ljpme_partition_1100`, `ljpme_partition`, `ljpme_spreader_1100` and `ljpme_spreader`, each record check comparing 18 of 18 figures with run s21's, and the own checks and each of their seven broken copies passed at both grades (2 h 2 min). `make handoff` of the same commit in the same clone wrote each level's views with its functional SDC for each grade and its shift SDC, and each level's Liberty views written again at 1.0 GHz equal them byte for byte at SS, TT and FF (`make views-grades`, which fails on a view written with the driving cell).
 
 Open:
 - Run s21 recorded no layout hashes, so the equality of the release layouts with p24 and t15 rests on equal figures and an equal picture (run record s22).
-- The Liberty views are one set for both grades, and two views written at different grades were not compared.
 - The west input's capturing flops are still clocked up to 72 ps before the mean arrival that its budget counts from, so its path keeps four hold cells; it meets with +26.9 ps (run record t15).
 - The testbench's saturation test never clears some flags while others stay set, so the partial-clear check of `STATUS` is exercised only by the random runs (run record f03).
 
@@ -74,7 +73,7 @@ The test command is `make ci`; CI calls it through `.ci/run`. It runs, in about 
 - the floorplan and scan target check, the spare cells' count, reach, clearance, tie-offs, clocks and scan among its targets, and the same check on six broken copies, where it must fail,
 - the flow's own checks on the placed partition as built and on broken inputs (a constraint query that matches nothing, outputs without a delay, a turned SRAM, a cell without its supply, a port without a pin), the reference model's case check on a case with one wrong expected value, and the equivalence check on a copy of the netlist with one XOR gate made an XNOR, where each must fail.
 
-Other targets: `make signoff` (both levels from a clean checkout to GDS at 1.1 GHz, the sign-off command on the four configurations with each grade's partition before its top, then the own checks and their fault runs at 1.1 GHz and at 1.0 GHz, and the spares report; `make signoff RELEASE=1` applies the release bars), `make finish-partition views-partition` and `make finish-top` (each level to GDS), `make handoff` (GDS, LEF, Liberty at SS, TT and FF, netlist and SPEF of each level, its functional SDC for each grade and its shift SDC, and the H-tree script, in `build/handoff/`), `make own-checks` (the project's own checks on the routed levels, with flat timing at the grade of `OWN_GRADE_MHZ`, which follows `GRADE_MHZ`), `make own-faults` (each own check, and the check of the committed power sources, on a broken copy, where it must fail), `make status-faults` (the fault patches of the `STATUS` summary bits in `tests/faults/status_summary/` and their list in `signoff/ljpme_spreader.faults.toml`, generated), `make power-sources` (the top's bump array for sign-off's drop, `signoff/ljpme_spreader.sources.toml`), `make placed-cells` (the routed cells of each level by origin), `make margins` (what sets the partition's thin margins, a report), `make count` (cell counts at one and two lanes), `make cell-causes` (the placed cells of each level by unit and by the path that each inserted cell serves), `make scan-hold` (the worst hold at FF of the paths from each level's scan input ports in both modes, and at the top of those to the partitions' scan pins, a report), `make power-groups` (the power of each signed-off level by cell group), `make spares` (the spare cells of each level by island and type, and the distance from each unit's registers to the nearest spare of each type, a report), `make readme-picture`. `GRADE_MHZ` (1100 by default) sets the grade that synthesis and the layout stages read, and the release layouts are built at 1100. The whole sign-off of one configuration is `signoff run signoff/NAME.toml`, where NAME is `ljpme_partition` or `ljpme_spreader` at 1.0 GHz, or either with `_1100` at 1.1 GHz. Run a grade's partition before its top, whose power and drop count the partition's run.
+Other targets: `make signoff` (both levels from a clean checkout to GDS at 1.1 GHz, the sign-off command on the four configurations with each grade's partition before its top, then the own checks and their fault runs at 1.1 GHz and at 1.0 GHz, and the spares report; `make signoff RELEASE=1` applies the release bars), `make finish-partition views-partition` and `make finish-top` (each level to GDS), `make handoff` (GDS, LEF, Liberty at SS, TT and FF, netlist and SPEF of each level, its functional SDC for each grade and its shift SDC, and the H-tree script, in `build/handoff/`), `make views-grades` (each level's Liberty views written again with the constraints read at 1.0 GHz and compared byte for byte with the hand-off set; `make views-grades-fault` gives the partition's a driving cell, where the comparison must fail), `make own-checks` (the project's own checks on the routed levels, with flat timing at the grade of `OWN_GRADE_MHZ`, which follows `GRADE_MHZ`), `make own-faults` (each own check, and the check of the committed power sources, on a broken copy, where it must fail), `make status-faults` (the fault patches of the `STATUS` summary bits in `tests/faults/status_summary/` and their list in `signoff/ljpme_spreader.faults.toml`, generated), `make power-sources` (the top's bump array for sign-off's drop, `signoff/ljpme_spreader.sources.toml`), `make placed-cells` (the routed cells of each level by origin), `make margins` (what sets the partition's thin margins, a report), `make count` (cell counts at one and two lanes), `make cell-causes` (the placed cells of each level by unit and by the path that each inserted cell serves), `make scan-hold` (the worst hold at FF of the paths from each level's scan input ports in both modes, and at the top of those to the partitions' scan pins, a report), `make power-groups` (the power of each signed-off level by cell group), `make spares` (the spare cells of each level by island and type, and the distance from each unit's registers to the nearest spare of each type, a report), `make readme-picture`. `GRADE_MHZ` (1100 by default) sets the grade that synthesis and the layout stages read, and the release layouts are built at 1100. The whole sign-off of one configuration is `signoff run signoff/NAME.toml`, where NAME is `ljpme_partition` or `ljpme_spreader` at 1.0 GHz, or either with `_1100` at 1.1 GHz. Run a grade's partition before its top, whose power and drop count the partition's run.
 
 The design needs the machine's `signoff` command, which is the project's sign-off (only SIGNOFF PASS is signed off), and the synthesis, layout, simulation and equivalence tools named in `tools/README.rst`, with Verilator, OpenROAD, Yosys, KLayout's Python module and Python 3 and the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`). `build/` holds every result and is not committed.
 
